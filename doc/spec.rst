@@ -1,0 +1,278 @@
+=======================
+vlane specification
+=======================
+
+``vlane`` is the temporal-SIMD vector lane of the cluster. One lane executes
+warp instructions for eight warps of 32 threads. An instruction is spread in
+time over ``PIPES`` execution pipes (P = 4), so a fully active instruction is
+dispatched as eight groups of four threads on eight consecutive cycles. The
+lane is hardened once as a flat block and placed 128 times, eight per cluster.
+What is seen at the ports and in the control registers is given in the
+interface document (vlane interface); this document gives the design behind it.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+
+   * - module
+     - function
+   * - ``vlane``
+     - top level, reset trees
+   * - ``vl_issue``
+     - holding register, decode, load table (8 entries) and its interlock
+   * - ``vl_select``
+     - slot decision, ``iss_ready``, macro busy counters, memory credits, group
+       register and the cloned broadcast registers of each slice
+   * - ``vl_vrf``, ``vl_vrf_bank``
+     - eight banks of two ``vl_sram_128x64``, read sequencing, operand
+       registers, write selects and masks
+   * - ``vl_xbar``
+     - operand crossbar: three 32:1 selects of 32 bits for each pipe
+   * - ``vl_pipe``
+     - one pipe: operand registers, ``vl_fma``, ``vl_alu``, result delay and
+       the control that travels with the group
+   * - ``vl_fma``
+     - binary32 fused multiply-add in six stages (``vl_fma_f1`` to
+       ``vl_fma_f6``)
+   * - ``vl_alu``
+     - integer unit: add, compare, logic, shift, address formation
+   * - ``vl_wb``
+     - write-back routing to the 16 macros, branch and vote mask assembly,
+       ``msk_*`` outputs
+   * - ``vl_mem``
+     - memory queue (16 entries) and load-return buffer (4 beats) with its
+       write scheduler
+   * - ``vl_rstack``
+     - reconvergence stack: top entries in flip-flops, deeper entries in
+       ``vl_sram_64x64``
+   * - ``vl_csr``
+     - control and status registers and event counters (``clk`` domain)
+   * - ``vl_axi``
+     - AXI4-Lite slave (``axi_clk`` domain)
+   * - ``vl_sram_128x64``, ``vl_sram_64x64``, ``vl_clock_gate``
+     - wrappers of ``fakeregfile_128x64``, ``fakeregfile_64x64`` and
+       ``ICGx1_ASAP7_75t_L``
+
+Register file
+=============
+
+Thread t of warp w lives in bank t mod 8. In that bank, macro 0 holds threads
+0 to 15 and macro 1 threads 16 to 31. Row 16w + r holds register r, with the
+lower thread of the pair (t, t + 8) in bits 31:0 and the upper one in bits
+63:32. Each row is a pair of threads, and the 16 macros are the 16 pairs.
+Pair p (0 to 15) is bank p mod 8, macro p div 8, and holds threads
+(p mod 8) + 16 (p div 8) and that number plus 8.
+
+A read of one row serves both threads of its pair and counts as one source
+read in the requirement's bank rule. A write of one thread uses the write mask.
+The macros return the old contents to a read during a write of the same row.
+Read and write enables are held off while ``scan_en`` is high.
+
+Dispatch
+========
+
+The selector decides at most one slot per cycle. A slot is a group, which
+reads its sources and writes its results, or an empty slot, which does
+neither. The rules below fix the cycle of every decision, and the reference
+model follows them cycle by cycle.
+
+Groups
+------
+
+When an instruction's first group is decided, its active mask M is taken (the
+stack top of its warp AND its thread enables) and the pairs with an active
+thread become its pending pairs. A group takes pending pairs in increasing pair
+order, both threads of a pair at once, while its active threads number at most
+P. It stops at the first pending pair that would take it over P. Within a
+group, the active threads are numbered in pair order, lower thread first, and
+thread k of the group runs in pipe k. Slot k of a memory beat belongs to pipe k.
+
+An instruction whose active mask is empty, a JOIN, and an operation code that
+is not defined each take one empty slot. A BRA takes one empty slot more,
+decided after its last group (or after its single empty slot when no thread is
+active), so that the stack macro can write the two entries of a divergent
+branch on two cycles.
+
+Decision
+--------
+
+In each cycle the selector looks at the instruction in the holding register
+and decides its next slot, unless one of these holds:
+
+#. a forced empty slot is pending (see Load returns): an empty slot is decided
+   in its place, and the instruction waits;
+#. the first group is not decided yet and the load interlock holds: a load of
+   the same warp to a register that the instruction reads or writes is
+   outstanding, or the instruction is an LD with active threads and all eight
+   load-table entries are in use;
+#. a macro of the next group is busy;
+#. the next group belongs to an LD or ST and no memory-queue credit is free.
+
+A group with n sources makes its macros busy for the n − 1 cycles after its
+decision. A group decided in cycle x therefore reads its macros at the starts
+of cycles x + 3 to x + 2 + n, and a later group that uses one of them can be
+decided in cycle x + n. Groups without sources (LI, TID) leave their macros
+free.
+
+The memory queue has 16 entries. A memory group takes one credit when it is
+decided. The credit of an entry whose last handshake completes at the end of
+cycle y can be taken again from cycle y + 2.
+
+The load table takes an entry when an LD's first group is decided. The entry
+is released in the cycle after the write of its last outstanding thread, and
+the interlock sees the release from the cycle after that.
+
+Issue handshake
+---------------
+
+``iss_ready`` is a register output. It is high in cycle x exactly when one of
+these holds:
+
+* the holding register is empty in cycle x, or
+* the selector decides the last slot of the instruction in the holding register
+  in cycle x.
+
+The lane computes this in cycle x − 1 from the state that cycle x will have.
+No stall can occur after the prediction, because every condition of the
+decision in cycle x (busy counters, free credits, a forced slot, the interlock,
+the thread enables and stack top) is known at the end of cycle x − 1. After a
+handshake in cycle x − 1, ``iss_ready`` is low in cycle x, because the new
+instruction's slots are not known in time. An instruction accepted in cycle c
+is decided from cycle c + 1.
+
+Cycle counts
+------------
+
+With the holding register fed without gaps and no stall, an instruction with g
+slots occupies the selector for max(g, 2) cycles, from its first decision to the
+next instruction's first decision. A fully active instruction has eight groups
+and takes eight cycles, and the next one finds its macros free.
+
+A sparse instruction of n sources whose busiest macro was used by the previous
+instruction's last group waits until that macro is free. Over a stream, the
+spacing of instructions is therefore at least max(groups, n) for instructions
+that use the same macros, which is never below the requirement's bound of the
+busiest bank's reads at two per cycle. Whole-pair packing can take more
+cycles than ceil(active / P) when pairs are half active: 24 threads in pairs of
+2, 1, 2, 1 take eight groups, not six. This is a known limitation.
+
+Pipeline
+========
+
+Cycle numbers below are counted from the group's read of source A, which takes
+place at the start of cycle 0. The group is decided in cycle −3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - macros and crossbar
+     - pipe
+   * - −3
+     - selector decides the group
+     -
+   * - −2
+     - group register drives the broadcast to each slice
+     -
+   * - −1
+     - cloned broadcast registers drive the read address of A
+     -
+   * - 0
+     - read A; operand register loads A at the end
+     -
+   * - 1
+     - read B; crossbar A
+     -
+   * - 2
+     - read C; crossbar B
+     - A held
+   * - 3
+     - crossbar C
+     - F1, ALU
+   * - 4
+     -
+     - F2
+   * - 5
+     -
+     - F3
+   * - 6
+     -
+     - F4
+   * - 7
+     -
+     - F5
+   * - 8
+     -
+     - F6
+   * - 9
+     - write data, mask and address to the macro; written at the end
+     - result register output
+
+Every operation writes its macro at the end of cycle 9, ten cycles after its
+operand read. The integer unit computes in cycle 3 and its result is delayed to
+cycle 9. Loads and stores enter the memory queue at the same point, and a
+branch, join or vote result updates the stack and leaves on ``msk_*`` in cycle
+10. In the decision's terms, a group decided in cycle D writes at the end of
+cycle D + 12.
+
+The FMA's stage boundaries are placed so that the six stages are balanced in
+placed timing. F1 takes the Booth recoding, partial products and exponent sum;
+F2 the compressor tree and the addend alignment, with the addend arriving one
+cycle after the multiplicand; F3 the merge with the aligned addend; F4 the
+carry-propagate add and leading-zero anticipation; F5 the normalization shift;
+F6 rounding, special cases and the canonical NaN.
+
+Load returns
+============
+
+The load-return buffer holds four beats. ``mem_r_ready`` is high while a beat
+can be taken. In cycle 9 of each slot the buffer compares its oldest beat's
+macros with the macros that the slot's results write, and writes the beat in
+the same cycle when none is shared. A beat that has waited 16 cycles sets the
+forced-slot request, and the selector decides an empty slot in the next cycle
+that it would otherwise decide a slot. That slot writes nothing, so 13 cycles
+later the beat is written.
+
+Clocks
+======
+
+``clk`` is the core clock at 678 ps. ``axi_clk`` is ``clk`` divided by two in
+the cluster and rises with every second ``clk`` edge. Both belong to one timing
+family, so a path between them is timed at one core period, and none is
+asynchronous. The two trees are balanced to each other. The AXI front end
+passes each request to the control registers in registers that hold it for a
+whole ``axi_clk`` period, and takes the answer back the same way.
+
+Clock gates on bank writes and pipe stages are ``ICGx1_ASAP7_75t_L`` cells
+behind ``vl_clock_gate``, with their test enable on ``scan_en``.
+
+Resets
+======
+
+Both resets are synchronous. Each enters a reset tree of registers that is
+cloned toward its loads. The core tree has three stages, so the lane's state is
+cleared at the third edge after ``rst_n`` is first sampled low. The registers
+behind ``iss_ready`` and ``mem_r_ready`` sample ``rst_n`` directly and are also
+held low until the third stage has released the logic behind them, so no port
+accepts a transfer while that logic is in reset. The edges are given in the
+interface document. The minimum length of ``rst_n`` is four ``clk`` cycles,
+which covers the three stages and lets the AXI domain see the core reset at one
+of its edges. The minimum length of ``axi_rst_n`` is two ``axi_clk`` cycles,
+which covers its two stages.
+
+A core reset clears the selector, pipes, queues, load table, control registers
+and counters, sets every warp's stack depth to zero and its top entry to all
+threads active. It does not clear the SRAM contents. An AXI reset returns the
+AXI front end to idle and drops a half-done transfer.
+
+Scan
+====
+
+Full scan with eight chains, each within one clock domain. Chain 7 holds the
+``axi_clk`` registers and chains 0 to 6 the ``clk`` registers, stitched by
+location. No chain ends on a synchronizer's first stage. In the ``shift`` mode
+both clocks run at 5 ns from the tester with ``scan_en`` high. Every clock gate
+passes the clock while ``scan_en`` is high, and the macros' enables are held
+off.
