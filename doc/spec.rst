@@ -217,12 +217,36 @@ branch, join or vote result updates the stack and leaves on ``msk_*`` in cycle
 10. In the decision's terms, a group decided in cycle D writes at the end of
 cycle D + 12.
 
-The FMA's stage boundaries are placed so that the six stages are balanced in
-placed timing. F1 takes the Booth recoding, partial products and exponent sum;
-F2 the compressor tree and the addend alignment, with the addend arriving one
-cycle after the multiplicand; F3 the merge with the aligned addend; F4 the
-carry-propagate add and leading-zero anticipation; F5 the normalization shift;
-F6 rounding, special cases and the canonical NaN.
+The FMA's six stages are balanced rather than padded. Each stage holds about
+the same logic depth, and no stage was added for timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - F1
+     - unpack A and B, radix-4 Booth recoding, 13 partial-product rows reduced
+       to six by 4:2 and 3:2 compressors, exponent sum, special operands
+   * - F2
+     - last two 4:2 levels, addend unpack, exponent difference, 76-bit
+       alignment shift (complemented for a subtraction), sticky bit from a
+       trailing-zero count
+   * - F3
+     - 3:2 merge with the aligned addend (78 bits, signed), leading-digit
+       anticipation and the leading-zero count to 16-bit groups, 8-bit
+       conditional sums, exact-zero detection
+   * - F4
+     - block carries and sign, complement select, leading-zero count finished
+       and limited at the smallest normal exponent
+   * - F5
+     - complement and normalization shift into a 27-bit window, sticky bit
+   * - F6
+     - one-bit correction of the leading-digit guess, rounding to nearest
+       even, exponent, overflow, special cases, canonical NaN
+
+The addend enters in F2, one cycle after the multiplicand, because its operand
+is read one cycle later.
 
 Load returns
 ============

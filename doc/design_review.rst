@@ -1,0 +1,152 @@
+=====================
+vlane design review
+=====================
+
+The plan was reviewed against the requirements before design work, from three
+sides: ordinary operation (O), limits, errors and mode changes (E), and budgets
+(B). A second reading of the plan added the cases marked R. Each row gives the
+failing case, its severity, the change that answers it (or why there is none),
+and the test or run that covers it. Bench runs are named by their plusargs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 32 20
+
+   * - case
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - O1
+     - A load return taking a slot, a busy macro or the load interlock delays a
+       full FMA's later groups, and a dependent instruction timed from the
+       handshake reads the old value in threads 16 to 31.
+     - serious
+     - ``iss_ready`` is high only in the cycle in which the last slot of the
+       held instruction is decided, so every delay also delays the next
+       handshake. The scoreboard rule counts from that cycle (interface,
+       Issue timing).
+     - bench run ``test=latency``; bench run ``test=returns``
+   * - O2
+     - Load returns taking dispatch slots make a stream of full FMAs take nine
+       cycles or more each.
+     - moderate
+     - Returns write through idle write ports; a beat that has waited 16 cycles
+       forces one empty slot.
+     - bench run ``test=returns``
+   * - O3
+     - The lane's sparse cycle count differs from the requirement's bound.
+     - moderate
+     - A row read of a pair counts as one source read, so the count is never
+       below the bound. Half-active pairs can take more groups than
+       ceil(active / P), listed as a known limitation.
+     - bench run ``test=sparse``
+   * - O4
+     - Choosing P by the nearer cell count could pick P = 2 and halve
+       throughput.
+     - moderate
+     - None to the rule; the choice and both counts are recorded.
+     - trial synthesis record
+   * - E1
+     - Long back-pressure on ``mem_a_ready`` with a fixed-latency pipe
+       overflows the memory queue.
+     - serious
+     - A memory group takes a queue credit when it is decided and waits while
+       none is free.
+     - bench run ``test=memory``
+   * - E2
+     - A core reset in mid-traffic lets an old load return or an unpaired
+       store address corrupt state after the reset.
+     - serious
+     - A store's address and data share one queue entry; the memory unit drops
+       the lane's outstanding loads and unpaired store beats at a core reset;
+       the lane drops returns to free entries.
+     - bench run ``test=resets``
+   * - E3
+     - Ready outputs accept transfers that the reset then clears.
+     - moderate
+     - Ready registers sample the reset directly and stay low until the last
+       reset stage has released the logic behind them.
+     - bench run ``test=resets``
+   * - E4
+     - An instruction with no active thread never returns its mask, and the
+       issue unit waits for ever.
+     - moderate
+     - Such an instruction takes one empty slot; a branch or vote returns an
+       all-zero mask at the normal latency. Reset sets every stack top to all
+       threads.
+     - bench run ``test=branches``
+   * - B1
+     - The memory strip cannot hold the queues, and the outline counted flops
+       as average cells.
+     - serious
+     - The outline is derived with flops counted apart and recomputed from the
+       first synthesis.
+     - trial placement record
+   * - B2
+     - The pipe band under the macros is 78 to 88% dense while the bank
+       channels are 20%.
+     - serious
+     - Four vertical slices; each pipe starts in its slice's channel and
+       continues under the macros.
+     - trial placement record
+   * - B3
+     - Operand selection in the bank channels overloads the routing.
+     - serious
+     - No selection in the channels; each macro's 64 operand bits leave once
+       and all select levels sit beside the pipes.
+     - trial placement record
+   * - B4
+     - Channels between macros are too short for well taps.
+     - moderate
+     - Columns face each other across one 23 um channel per slice, slices meet
+       back to back, and the stack macro sits beside the west strip.
+     - floorplan check
+   * - B5
+     - Hold buffers on the macro inputs are missing from the budgets.
+     - minor
+     - About 4,000 hold buffers are in the cell table and the write budget.
+     - trial placement record
+   * - R1
+     - No pop of the reconvergence stack is defined. A join accepted as an
+       ordinary instruction lets the warp's next instruction run with the
+       inner mask.
+     - serious
+     - JOIN is defined (interface, Reconvergence stack). It returns the new
+       top mask, so the branch rule holds the warp until the top is in place.
+       The taken side runs first.
+     - bench run ``test=branches``
+   * - R2
+     - A load with no active thread allocates a load-table entry that is never
+       released, and the lane hangs.
+     - serious
+     - A load or store with no active thread sends no beat, takes no credit and
+       allocates no entry.
+     - bench run ``test=branches``
+   * - R3
+     - Twelve memory-queue credits cannot sustain one memory group per cycle:
+       the credit loop is longer than twelve cycles.
+     - moderate
+     - The queue has 16 entries, which covers the 15-cycle credit loop.
+     - bench run ``test=memory``
+   * - R4
+     - A core reset between a store's data and address handshakes leaves data
+       in the memory unit that pairs with the next store.
+     - serious
+     - The reset contract makes the memory unit drop unpaired store data as
+       well as addresses.
+     - bench run ``test=resets``
+   * - R5
+     - The AXI port accepts writes while the control registers are in core
+       reset, and the write is lost or the bus hangs.
+     - serious
+     - The AXI ready outputs are low while the core is in reset, and a transfer
+       caught by a core reset is answered with SLVERR.
+     - bench run ``test=resets``
+   * - R6
+     - Ready outputs taken from the first reset stage rise before the last
+       stage has released the logic behind them.
+     - serious
+     - Ready registers are cleared from the raw reset and rise only after the
+       last stage has released.
+     - bench run ``test=resets``
