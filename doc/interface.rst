@@ -323,7 +323,10 @@ The active mask of an instruction is the top entry of its warp's reconvergence
 stack AND its warp's thread enable register. The lane takes the mask in the
 cycle in which it decides the instruction's first group. A thread enable write
 that completes in an earlier cycle is seen by the instruction, and one that
-completes later is not.
+completes later is not. A write to TEN[w] waits in the core domain while an
+instruction of warp w is held waiting for its first decision, and in the cycle
+of an issue handshake, so that the lane can compute ``iss_ready`` one cycle
+ahead. The AXI response of that write comes correspondingly later.
 
 An instruction with no active thread takes one empty slot, reads nothing and
 writes nothing. A BRA or VOTE with no active thread returns an all-zero mask at
@@ -381,22 +384,23 @@ ready and cannot be refused. ``msk_warp`` gives the warp.
 * BRA returns the taken mask: the active threads whose ra is not zero.
 * VOTE returns the same mask with ``msk_vote`` high. It does not change the
   stack.
-* JOIN returns the warp's new active top mask after the pop.
+* JOIN returns the warp's new top mask after the pop (the popped entry's mask,
+  not masked by the thread enables), or the unchanged top mask at depth 0.
 
 Reconvergence stack
 ===================
 
-Each warp has a top entry in flip-flops and up to eight further entries in the
-stack macro. An entry is a 32-bit thread mask and a 32-bit token. After a
-core reset every warp has depth 0 and a top entry of all ones with token 0.
+Each warp has a top mask in flip-flops and up to eight further entries in the
+stack macro. An entry is a 32-bit thread mask and a 32-bit token. After a core
+reset every warp has depth 0 and a top mask of all ones.
 
 * BRA with a taken mask T and active mask A. When T is zero or equal to A the
   branch is uniform and the stack is unchanged. Otherwise the branch diverges:
   the lane pushes the outer entry (the old top mask, token ``imm``) and then the
-  else entry (A AND NOT T, token ``imm``), sets the top mask to T and the top
-  token to ``imm``, and adds 2 to the depth. The taken side therefore runs
-  first. A diverging BRA at depth 7 or 8 sets the warp's overflow bit in STATUS
-  and leaves the stack unchanged.
+  else entry (A AND NOT T, token ``imm``), sets the top mask to T, and adds 2
+  to the depth. The taken side therefore runs first. A diverging BRA at depth 7
+  or 8 sets the warp's overflow bit in STATUS, leaves the stack unchanged and
+  still returns its taken mask.
 * JOIN at depth 0 sets the warp's underflow bit and leaves the stack unchanged.
   Otherwise it pops the last pushed entry into the top and subtracts 1 from the
   depth. If ``imm`` differs from the popped entry's token, the warp's token
@@ -449,7 +453,8 @@ Requests that meet on one resource
        them is the memory unit's
    * - a thread enable write while that warp's instruction is in flight
      - an instruction whose first group was decided before the write completed
-       keeps its mask
+       keeps its mask; the write waits while an instruction of that warp is
+       held before its first decision
    * - a counter read in a cycle in which the counter counts
      - the read returns the value before that cycle's increment
    * - a counter write in a cycle in which the counter counts
@@ -470,8 +475,9 @@ Control and status registers
 
 The registers are reached through AXI4-Lite at ``axi_clk``. Addresses are byte
 addresses, and only aligned 32-bit accesses are defined. ``wstrb`` selects the
-bytes written. Reads and writes of addresses not listed return OKAY, read zero
-and change nothing.
+bytes written. Reads and writes of addresses not listed, and unaligned
+accesses, return OKAY, read zero and change nothing. A STATUS bit that is set
+in the cycle of a write that clears it stays set.
 
 .. list-table::
    :header-rows: 1

@@ -101,28 +101,37 @@ Decision
 In each cycle the selector looks at the instruction in the holding register
 and decides its next slot, unless one of these holds:
 
-#. a forced empty slot is pending (see Load returns): an empty slot is decided
-   in its place, and the instruction waits;
-#. the first group is not decided yet and the load interlock holds: a load of
+#. a forced empty slot is pending (see Load returns) and the instruction could
+   otherwise decide a slot: an empty slot is decided in its place. When the
+   instruction's own next slot is empty (an empty instruction or BRA's trailing
+   slot), the forced slot serves as that slot;
+#. the first slot is not decided yet and the load interlock holds: a load of
    the same warp to a register that the instruction reads or writes is
    outstanding, or the instruction is an LD with active threads and all eight
-   load-table entries are in use;
+   load-table entries are in use. JOIN and undefined codes never wait here;
 #. a macro of the next group is busy;
 #. the next group belongs to an LD or ST and no memory-queue credit is free.
 
 A group with n sources makes its macros busy for the n − 1 cycles after its
 decision. A group decided in cycle x therefore reads its macros at the starts
 of cycles x + 3 to x + 2 + n, and a later group that uses one of them can be
-decided in cycle x + n. Groups without sources (LI, TID) leave their macros
-free.
+decided in cycle x + n. Groups without sources (LI, TID) wait for busy macros
+like any group but leave them free.
+
+The event counters count a cycle in at most one of CNT_HOLD, CNT_BUSY and
+CNT_CREDIT, in that order of precedence. CNT_BUSY counts only after the
+instruction's first slot is decided. CNT_EMPTY counts an instruction's own
+empty slots, BRA's trailing slot and forced slots. Each event reaches its
+counter one cycle after the decision.
 
 The memory queue has 16 entries. A memory group takes one credit when it is
 decided. The credit of an entry whose last handshake completes at the end of
 cycle y can be taken again from cycle y + 2.
 
-The load table takes an entry when an LD's first group is decided. The entry
-is released in the cycle after the write of its last outstanding thread, and
-the interlock sees the release from the cycle after that.
+The load table takes the lowest free entry when an LD's first group is
+decided, and the interlock sees the new entry from the next cycle. The entry is
+released in the cycle after the write of its last outstanding thread, and the
+interlock sees the release from the cycle after that.
 
 Issue handshake
 ---------------
@@ -276,7 +285,7 @@ Resets
 ======
 
 Both resets are synchronous. Each enters a reset tree of registers that is
-cloned toward its loads. The core tree has three stages, so the lane's state is
+cloned toward its loads. The AXI tree has one stage and the core tree three, so the lane's state is
 cleared at the third edge after ``rst_n`` is first sampled low. The registers
 behind ``iss_ready`` and ``mem_r_ready`` sample ``rst_n`` directly and are also
 held low until the third stage has released the logic behind them, so no port
@@ -284,7 +293,7 @@ accepts a transfer while that logic is in reset. The edges are given in the
 interface document. The minimum length of ``rst_n`` is four ``clk`` cycles,
 which covers the three stages and lets the AXI domain see the core reset at one
 of its edges. The minimum length of ``axi_rst_n`` is two ``axi_clk`` cycles,
-which covers its two stages.
+which covers its stage and the ready registers that sample it.
 
 A core reset clears the selector, pipes, queues, load table, control registers
 and counters, sets every warp's stack depth to zero and its top entry to all
