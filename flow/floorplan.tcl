@@ -1,0 +1,126 @@
+source flow/settings.tcl
+source flow/setup.tcl
+
+read_verilog $build/1_synth.v
+link_design $design
+read_sdc constraints/func.sdc
+
+# outline
+set core_x0 $core_margin
+set core_y0 $core_margin
+set core_x1 [expr {$core_margin + $core_width}]
+set core_y1 [expr {$core_margin + $core_height}]
+initialize_floorplan -site $site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1]
+source $platform/openRoad/make_tracks.tcl
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# macros by query
+proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
+set banks {}
+set stack {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq $register_file} {
+        if {![regexp $bank_macro_pattern [$inst getName] -> bank index]} {
+            error "register file [$inst getName] has no bank and macro index in its name"
+        }
+        dict set banks $bank $index $inst
+    } elseif {$master eq $stack_memory} {
+        lappend stack $inst
+    }
+}
+if {[dict size $banks] != 8 || [llength [concat {*}[dict values $banks]]] != 32 || [llength $stack] != 1} {
+    error "expected 16 $register_file in 8 banks and one $stack_memory"
+}
+set macro_master [[ord::get_db] findMaster $register_file]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set stack_master [[ord::get_db] findMaster $stack_memory]
+set stack_width [expr {[$stack_master getWidth] / double($dbu)}]
+set stack_height [expr {[$stack_master getHeight] / double($dbu)}]
+
+# slices: columns 2k (pins east) and 2k+1 (pins west) face each other across one channel
+set band_x0 [expr {$core_x0 + $west_strip + $stack_width}]
+set slice_width [expr {($core_x1 - $band_x0) / 4.0}]
+set channel [expr {$slice_width - 2 * $macro_width}]
+if {$channel - 2 * $macro_halo < $min_row_width} {
+    error "channel of $channel um leaves rows under $min_row_width um"
+}
+puts [format "floorplan: die %.3f x %.3f um, slice %.3f um, channel %.3f um" $die_width $die_height $slice_width $channel]
+dict for {bank column} $banks {
+    set slice [expr {$bank / 2}]
+    set x [expr {$band_x0 + $slice * $slice_width}]
+    set orient MY
+    if {$bank % 2} {
+        set x [expr {$x + $macro_width + $channel}]
+        set orient R0
+    }
+    dict for {index inst} $column {
+        set y [snap_down [expr {$core_y1 - ($index + 1) * $macro_height}] $macro_pin_pitch]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+        $inst setPlacementStatus FIRM
+    }
+}
+set stack [lindex $stack 0]
+set y [snap_down [expr {$core_y1 - $stack_height}] $macro_pin_pitch]
+place_macro -macro_name [$stack getName] -location [list [expr {$band_x0 - $stack_width}] $y] -orientation R0 -exact
+$stack setPlacementStatus FIRM
+
+# rows, taps and ties
+tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distance \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $min_row_width
+insert_tiecells $tie_low
+insert_tiecells $tie_high
+
+# pins: west edge by interface, in shares of the height
+proc west {from to} { return "left:[expr {$from * $::die_height}]-[expr {$to * $::die_height}]" }
+set_io_pin_constraint -region [west 0.70 0.98] -pin_names {s_axi_* axi_rst_n}
+set_io_pin_constraint -region [west 0.50 0.70] -pin_names {clk axi_clk rst_n}
+set_io_pin_constraint -region [west 0.30 0.50] -pin_names {iss_*}
+set_io_pin_constraint -region [west 0.12 0.30] -pin_names {msk_* scan_en}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    if {$chain == $scan_axi_chain} {
+        set region [west 0.66 0.70]
+    } else {
+        set region [west [expr {0.02 + 0.96 * $chain / 7.0}] [expr {0.02 + 0.96 * ($chain + 1) / 7.0}]]
+    }
+    set_io_pin_constraint -region $region -pin_names [list scan_in\[$chain\] scan_out\[$chain\]]
+}
+
+# pins: south edge, slot k of each memory bus under slice k
+set_io_pin_constraint -region "bottom:$core_x0-$band_x0" -pin_names {mem_a_valid mem_a_ready mem_a_warp* mem_a_reg*
+    mem_a_store mem_a_entry* mem_w_valid mem_w_ready mem_r_valid mem_r_ready mem_r_entry*}
+for {set slot 0} {$slot < 4} {incr slot} {
+    set names {}
+    for {set bit [expr {32 * $slot}]} {$bit < 32 * ($slot + 1)} {incr bit} {
+        lappend names mem_a_addr\[$bit\] mem_w_data\[$bit\] mem_r_data\[$bit\]
+    }
+    for {set bit [expr {5 * $slot}]} {$bit < 5 * ($slot + 1)} {incr bit} {
+        lappend names mem_a_thread\[$bit\] mem_r_thread\[$bit\]
+    }
+    lappend names mem_a_slot_valid\[$slot\] mem_r_slot_valid\[$slot\]
+    set x [expr {$band_x0 + $slot * $slice_width}]
+    set_io_pin_constraint -region "bottom:$x-[expr {$x + $slice_width}]" -pin_names $names
+}
+place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -min_distance $pin_spacing_tracks \
+    -min_distance_in_tracks
+
+# routing layers and the M7 tracks kept for the cluster
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set m7 [[ord::get_db_tech] findLayer M7]
+set half [expr {[$m7 getWidth] / 2}]
+set reserved 0
+set track 0
+foreach x [[$block findTrackGrid $m7] getGridX] {
+    if {$track % $m7_reserve_every == $m7_reserve_phase} {
+        odb::dbObstruction_create $block $m7 [expr {$x - $half}] 0 [expr {$x + $half}] [[$block getDieArea] yMax]
+        incr reserved
+    }
+    incr track
+}
+puts "floorplan: $reserved of $track M7 tracks reserved"
+
+write_db $build/2_floorplan.odb
+write_def $build/2_floorplan.def
