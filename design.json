@@ -36,10 +36,11 @@
   "bench": {
     "top": "vlane_tb",
     "files": ["model/vl_model_pkg.sv", "tb/vlane_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=fma", "+test=alu", "+test=masks", "+test=latency", "+test=mem +seed=3",
+                 "+test=memrate", "+test=branch", "+test=axi", "+test=reset +seed=5", "+test=random +seed=7"]
   },
   "spec": "doc/spec.rst",
   "model": "model/vl_model_pkg.sv",
