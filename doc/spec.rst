@@ -309,3 +309,149 @@ location. No chain ends on a synchronizer's first stage. In the ``shift`` mode
 both clocks run at 5 ns from the tester with ``scan_en`` high. Every clock gate
 passes the clock while ``scan_en`` is high, and the macros' enables are held
 off.
+
+Floorplan
+=========
+
+The outline is derived from the first full synthesis at P = 4, with flops
+counted at the size of a scan flop, because a scan flop (0.3645 um2) is about
+five times the average gate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - count
+     - area (um2)
+   * - logic cells other than flops
+     - 60,641
+     - 6,593
+   * - flops, at scan size
+     - 16,765
+     - 6,111
+   * - hold buffers on macro inputs (estimate)
+     - 4,000
+     - 292
+   * - 16 ``fakeregfile_128x64`` (8.36 x 33.6 um) and one ``fakeregfile_64x64`` (8.36 x 28.0 um)
+     - 17
+     - 4,728
+   * - total
+     -
+     - 17,724
+
+At the starting utilization of 63% the core is 28,133 um2. At 1.6:1 with the
+long edges north and south, and rounded to the site grid, the core is 212.112
+x 132.570 um, and the die, with a margin of 1.08 um on every side, is 214.272
+x 134.730 um. The outline is fixed at RTL freeze.
+
+The block is cut into four vertical slices, one for each pipe, beside a west
+strip for control.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - content
+   * - macro band, 67.2 um high, flush with the north edge
+     - in slice k, bank columns 2k and 2k + 1, each of two macros stacked
+       (macro 0 north). Column 2k is mirrored (MY) so that its pins face east,
+       and column 2k + 1 is R0 so that its pins face west. The two face each
+       other across one channel, and neighbouring slices meet back to back.
+       The east column is flush with the east edge.
+   * - channel of slice k
+     - the four macros' operand registers, read sequencers, write selects and
+       hold buffers in its upper part, and the front of pipe k in its lower
+       part. Each macro's 64 operand bits leave the channel once.
+   * - band under the macros, slice k
+     - pipe k with its three 32:1 selects and the result path to the write
+       selects
+   * - along the south edge
+     - the memory queue and load-return buffer; slot k of each memory bus is
+       pinned under pipe k
+   * - west strip, 22 um
+     - holding register, selector, load table, stack control, control
+       registers, AXI front end and reset roots. The stack macro sits at the
+       north edge between this strip and column 0, R0, with its pins facing
+       west.
+
+The macro band starts at 22 + 8.36 = 30.36 um from the core's west edge. Each
+slice is then (212.112 − 30.36) / 4 = 45.44 um wide, and the channel between
+facing columns is 45.44 − 2 x 8.36 = 28.72 um, so the rows beside the macros
+stay longer than the 14 um below which they get no taps. The macros have a
+halo of 1.08 um.
+
+Signal routing uses M2 to M7. Every third M7 track over the whole block (1,116
+of 3,348) is kept free for the cluster's buses by routing obstructions placed
+by the floorplan script, and no block metal, power included, lies on those
+tracks.
+
+Power grid
+==========
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - use
+     - width, pitch (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+   * - M5
+     - vertical straps over core and macros, joined to the macros' M4 supply
+       pins
+     - 0.12, 2.7
+   * - M6
+     - horizontal straps
+     - 0.288, 5.4
+   * - M7
+     - short pads of the M6 to M8 via stacks, on unreserved tracks only
+     -
+   * - M8
+     - horizontal straps over the M6 straps
+     - 0.288, 5.4
+   * - M9
+     - vertical straps, the block's supply pins
+     - 1.6, 10.8
+
+The M6 to M8 via stacks sit on every thirtieth M7 track that is not reserved,
+with a cut pitch of 0.078 um, and the M8 to M9 vias have a cut pitch of 0.114
+um. The static drop is held within 2% of the supply on VDD and VSS at the
+sign-off workload, with 1.2 mW on each register-file macro and 0.5 mW on the
+stack macro. These macro figures are estimates on an abstract SRAM model, so
+every drop figure that rests on them is an estimate.
+
+Budgets
+=======
+
+The figures are at the slow corner (SS, 0.63 V, 100 C) with 20 ps of setup
+uncertainty and 5% OCV (10% on the macros, which have only a typical view).
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - budget
+   * - any register to register stage
+     - about 520 ps of logic after a scan flop's 76 ps clock-to-output and
+       25 ps setup
+   * - macro read
+     - clock-to-output 218 ps (240 derated) and about 30 ps of wire into the
+       operand register
+   * - crossbar
+     - operand register, up to 150 um of operand bus, five levels of 2:1
+       selection into the pipe register
+   * - FMA stage
+     - about 520 ps of logic
+   * - write
+     - pipe result register, result bus, P + 1 : 1 selection, hold buffers and
+       55 ps of macro setup
+   * - broadcast
+     - one cycle from the group register to the cloned registers of each
+       slice
+   * - issue, mask return, ``rst_n``
+     - 270 ps outside the block, 388 ps inside, less the clock's arrival
+   * - memory channels
+     - 340 ps outside, 318 ps inside
+   * - AXI4-Lite
+     - 610 ps outside, 746 ps inside on ``axi_clk``
