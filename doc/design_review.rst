@@ -26,21 +26,21 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        held instruction is decided, so every delay also delays the next
        handshake. The scoreboard rule counts from that cycle (interface,
        Issue timing).
-     - bench run ``test=latency``; bench run ``test=returns``
+     - bench run ``test=latency``; bench run ``test=memrate``
    * - O2
      - Load returns taking dispatch slots make a stream of full FMAs take nine
        cycles or more each.
      - moderate
      - Returns write through idle write ports; a beat that has waited 16 cycles
        forces one empty slot.
-     - bench run ``test=returns``
+     - bench run ``test=memrate``
    * - O3
      - The lane's sparse cycle count differs from the requirement's bound.
      - moderate
      - A row read of a pair counts as one source read, so the count is never
        below the bound. Half-active pairs can take more groups than
        ceil(active / P), listed as a known limitation.
-     - bench run ``test=sparse``
+     - bench run ``test=masks``
    * - O4
      - Choosing P by the nearer cell count could pick P = 2 and halve
        throughput.
@@ -53,7 +53,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - serious
      - A memory group takes a queue credit when it is decided and waits while
        none is free.
-     - bench run ``test=memory``
+     - bench run ``test=mem``
    * - E2
      - A core reset in mid-traffic lets an old load return or an unpaired
        store address corrupt state after the reset.
@@ -61,13 +61,13 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - A store's address and data share one queue entry; the memory unit drops
        the lane's outstanding loads and unpaired store beats at a core reset;
        the lane drops returns to free entries.
-     - bench run ``test=resets``
+     - bench run ``test=reset``
    * - E3
      - Ready outputs accept transfers that the reset then clears.
      - moderate
      - Ready registers sample the reset directly and stay low until the last
        reset stage has released the logic behind them.
-     - bench run ``test=resets``
+     - bench run ``test=reset``
    * - E4
      - An instruction with no active thread never returns its mask, and the
        issue unit waits for ever.
@@ -75,7 +75,7 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Such an instruction takes one empty slot; a branch or vote returns an
        all-zero mask at the normal latency. Reset sets every stack top to all
        threads.
-     - bench run ``test=branches``
+     - bench run ``test=branch``
    * - B1
      - The memory strip cannot hold the queues, and the outline counted flops
        as average cells.
@@ -115,38 +115,38 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - JOIN is defined (interface, Reconvergence stack). It returns the new
        top mask, so the branch rule holds the warp until the top is in place.
        The taken side runs first.
-     - bench run ``test=branches``
+     - bench run ``test=branch``
    * - R2
      - A load with no active thread allocates a load-table entry that is never
        released, and the lane hangs.
      - serious
      - A load or store with no active thread sends no beat, takes no credit and
        allocates no entry.
-     - bench run ``test=branches``
+     - bench run ``test=branch``
    * - R3
      - Twelve memory-queue credits cannot sustain one memory group per cycle:
        the credit loop is longer than twelve cycles.
      - moderate
      - The queue has 16 entries, which covers the 15-cycle credit loop.
-     - bench run ``test=memory``
+     - bench run ``test=memrate``
    * - R4
      - A core reset between a store's data and address handshakes leaves data
        in the memory unit that pairs with the next store.
      - serious
      - The reset contract makes the memory unit drop unpaired store data as
        well as addresses.
-     - bench run ``test=resets``
+     - bench run ``test=reset``
    * - R5
      - The AXI port accepts writes while the control registers are in core
        reset, and the write is lost or the bus hangs.
      - serious
      - The AXI ready outputs are low while the core is in reset, and a transfer
        caught by a core reset is answered with SLVERR.
-     - bench run ``test=resets``
+     - bench run ``test=reset``
    * - R6
      - Ready outputs taken from the first reset stage rise before the last
        stage has released the logic behind them.
      - serious
      - Ready registers are cleared from the raw reset and rise only after the
        last stage has released.
-     - bench run ``test=resets``
+     - bench run ``test=reset``

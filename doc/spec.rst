@@ -261,12 +261,22 @@ Load returns
 ============
 
 The load-return buffer holds four beats. ``mem_r_ready`` is high while a beat
-can be taken. In cycle 9 of each slot the buffer compares its oldest beat's
-macros with the macros that the slot's results write, and writes the beat in
-the same cycle when none is shared. A beat that has waited 16 cycles sets the
-forced-slot request, and the selector decides an empty slot in the next cycle
-that it would otherwise decide a slot. That slot writes nothing, so 13 cycles
-later the beat is written.
+can be taken. The buffer checks each beat's slots against the load table one
+cycle ahead and drops the slots whose entry is free or whose thread was already
+written. It then writes its oldest beat in a cycle in which no result writes one of
+the beat's macros. A beat accepted at the end of
+cycle y is written at the end of cycle y + 3 at the earliest, because two
+register stages carry it from the south edge to the macros. Groups of LD, ST,
+BRA and VOTE and empty slots write no register and never hold a beat back.
+
+The oldest beat counts the cycles in which it waits, from the cycle after its
+handshake or after the write of the beat before it, whichever is later. After
+16 such cycles it raises the forced-slot request, and the selector takes the
+request one cycle later: a beat accepted at the end of cycle y into an empty
+buffer and never written forces the empty slot in cycle y + 18 at the earliest.
+The selector decides that empty slot in place of the next slot it would
+decide. The slot writes nothing, so the beat is written when that slot reaches
+its write cycle. Each beat forces at most one slot.
 
 Clocks
 ======

@@ -501,6 +501,7 @@ package vl_model_pkg;
     bit every_group_blocks_returns = 1'b0;
     int return_start = RETURN_START;
     int force_wait = FORCE_WAIT;
+    longint last_pop = -100;
 
     function new();
       cycle = 0;
@@ -522,6 +523,7 @@ package vl_model_pkg;
       credit_back.delete();
       loads.delete();
       returns.delete();
+      last_pop = -100;
       pipe.delete();
       queue_a.delete();
       queue_w.delete();
@@ -606,8 +608,12 @@ package vl_model_pkg;
     endfunction
 
     function bit forced_pending();
+      longint oldest_from;
       if (returns.size() == 0) return 1'b0;
-      return !returns[0].forced && cycle >= returns[0].taken_at + 1 + force_wait;
+      // the oldest beat waits from the cycle after its handshake or after the write of the beat before it,
+      // and the selector sees its request one cycle after the count is reached
+      oldest_from = (returns[0].taken_at > last_pop) ? returns[0].taken_at : last_pop;
+      return !returns[0].forced && cycle >= oldest_from + 2 + force_wait;
     endfunction
 
     // slot decision and iss_ready of the current cycle
@@ -846,6 +852,7 @@ package vl_model_pkg;
             if (l.outstanding == 0) l.clear_at = cycle + 2;
           end
           void'(returns.pop_front());
+          last_pop = cycle;
         end
       end
 
