@@ -27,6 +27,13 @@ module vl_alu (
   logic        less_unsigned;
   logic [31:0] shift_in;
   logic [31:0] shift_out;
+  logic [31:0] a_reversed;
+  logic [31:0] shift_out_reversed;
+
+  for (genvar i = 0; i < 32; i++) begin : g_reverse
+    assign a_reversed[i] = a[31 - i];
+    assign shift_out_reversed[i] = shift_out[31 - i];
+  end
 
   // adder, also the comparisons; b comes inverted for SUB, SLT and SLTU
   assign sum = {1'b0, a} + {1'b0, b} + {32'd0, subtract};
@@ -34,7 +41,7 @@ module vl_alu (
   assign less_signed = (a[31] != b[31]) ? sum[31] : a[31];
 
   // one right shifter, bit-reversed for SLL
-  assign shift_in = func[SLL] ? 32'({<<{a}}) : a;
+  assign shift_in = func[SLL] ? a_reversed : a;
   assign shift_out = 32'(signed'({func[SRA] & a[31], shift_in}) >>> shift);
 
   // comparisons leave on their own bit, which the pipe merges a cycle later
@@ -42,7 +49,7 @@ module vl_alu (
                 | ({32{func[AND]}} & (a & b))
                 | ({32{func[OR]}} & (a | b))
                 | ({32{func[XOR]}} & (a ^ b))
-                | ({32{func[SLL]}} & 32'({<<{shift_out}}))
+                | ({32{func[SLL]}} & shift_out_reversed)
                 | ({32{func[SRL] | func[SRA]}} & shift_out);
 
   assign condition = (func[SLT] & less_signed)
