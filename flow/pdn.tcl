@@ -37,6 +37,11 @@ set m8 [$tech findLayer M8]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
 set pitch [expr {round($stack_cut_pitch * [$block getDbUnitsPerMicron])}]
+set m7_half_width [expr {[$m7 getWidth] / 2}]
+set m7_bar_end 0
+foreach box [$via67 getBoxes] {
+    if {[$box getTechLayer] eq $m7} { set m7_bar_end [$box yMax] }
+}
 set tracks [[$block findTrackGrid $m7] getGridX]
 set columns {}
 for {set track [expr {$m7_reserve_phase + 1}]} {$track < [llength $tracks]} {incr track $stack_every_tracks} {
@@ -66,6 +71,9 @@ foreach name {VDD VSS} {
                         odb::dbSBox_create $swire $via67 $x [expr {$y + $dy}] STRIPE
                         odb::dbSBox_create $swire $via78 $x [expr {$y + $dy}] STRIPE
                     }
+                    # one M7 bar over the three cuts, since separate via pads break M7 spacing and area
+                    odb::dbSBox_create $swire $m7 [expr {$x - $m7_half_width}] [expr {$y - $pitch - $m7_bar_end}] \
+                        [expr {$x + $m7_half_width}] [expr {$y + $pitch + $m7_bar_end}] STRIPE
                     incr stacks
                 }
             }

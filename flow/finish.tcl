@@ -1,0 +1,33 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+
+# fill every row and keep the taps, with fillers of each flavour so that every gap finds one of its neighbours'
+# threshold; decaps stay out, since after routing they can break spacing to the wires
+set fillers {}
+foreach flavour $flavours {
+    lappend fillers FILLER_ASAP7_75t_$flavour FILLERxp5_ASAP7_75t_$flavour
+}
+filler_placement $fillers
+check_placement
+
+# supplies of every cell, the fillers included
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# final views, written before extraction, which drops the router's patches
+write_db $build/8_final.odb
+write_def $build/final.def
+write_verilog -remove_cells $fillers $build/final.v
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+write_spef $build/final.spef
+read_spef -corner slow $build/final.spef
+read_spef -corner fast $build/final.spef
+report_stage 8_final

@@ -1,0 +1,36 @@
+include tools/route.mk
+
+STAGE_COMMON := flow/corners.tcl $(FLOW_COMMON) $(FUNC_SDC)
+GDS_FLAVOURS := L SL
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+GDS_CELLS := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(flavour)_220121a.gds)
+# the register files have no layout and stay black boxes
+GDS_EMPTY := fakeregfile_*
+
+.PHONY: cts route final gds
+cts: $(BUILD)/6_cts.odb
+route: $(BUILD)/7_route.odb
+final: $(BUILD)/8_final.odb
+gds: $(BUILD)/final.gds
+
+$(SUMS)/6_cts.sum: $(BUILD)/5_place.odb flow/cts.tcl $(STAGE_COMMON)
+$(SUMS)/7_route.sum: $(BUILD)/6_cts.odb flow/route.tcl $(STAGE_COMMON)
+$(SUMS)/8_final.sum: $(BUILD)/7_route.odb flow/finish.tcl $(STAGE_COMMON)
+$(SUMS)/final_gds.sum: $(BUILD)/final.def scripts/gds.py tools/route.mk flow/stages.mk
+
+$(BUILD)/6_cts.odb: $(SUMS)/6_cts.sum
+	$(call lay_out,flow/cts.tcl,$(BUILD)/logs/6_cts.log)
+
+$(BUILD)/7_route.odb: $(SUMS)/7_route.sum
+	$(call lay_out,flow/route.tcl,$(BUILD)/logs/7_route.log)
+
+$(BUILD)/8_final.odb: $(SUMS)/8_final.sum
+	$(call lay_out,flow/finish.tcl,$(BUILD)/logs/8_final.log)
+
+$(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/8_final.odb
+	@test -f $@
+
+$(BUILD)/final.gds: $(SUMS)/final_gds.sum
+	$(call stream,$(BUILD)/final.def,$@,$(BUILD)/logs/final_gds.log)
