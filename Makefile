@@ -69,3 +69,86 @@ check-floorplan-bad: $(BUILD)/5_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# netlists of layout stages, without taps, fill and decaps
+NETLIST_STAGES := 5_place
+$(foreach stage,$(NETLIST_STAGES),$(eval $(SUMS)/$(stage)_netlist.sum: $(BUILD)/$(stage).odb scripts/netlist.tcl $(FLOW_COMMON)))
+$(NETLIST_STAGES:%=$(BUILD)/%.v): $(BUILD)/%.v: $(SUMS)/%_netlist.sum
+	env NETLIST_STAGE=$* $(call lay_out,scripts/netlist.tcl,$(BUILD)/logs/$*_netlist.log)
+
+# equivalence of the last netlist of the flow with the rtl; the routed one once the routing stages are in
+EQUIV_NETLIST := $(BUILD)/5_place.v
+include tools/equiv.mk
+
+.PHONY: check check-function check-early check-vt check-vt-bad equiv count-pipes
+equiv: $(EQUIV)/equivalent
+	@cat $<
+
+# slvt share of the standard cells, and the same check on a known bad case
+VT_STAGE := 5_place
+check-vt: $(BUILD)/$(VT_STAGE).odb
+	@env VT_INPUT=$< $(call lay_out,scripts/vt_share.tcl,$(BUILD)/logs/vt_share.log); status=$$?; \
+	grep -E '^(PASS|FAIL)' $(BUILD)/logs/vt_share.log; exit $$status
+
+check-vt-bad: $(BUILD)/$(VT_STAGE).odb
+	@if env VT_INPUT=$< VT_CASE=tests/cases/vt_share_bad.tcl $(call lay_out,scripts/vt_share.tcl,$(BUILD)/logs/vt_share_bad.log); \
+	then echo "the check passed a bad mix"; exit 1; \
+	elif grep '^FAIL: SLVT' $(BUILD)/logs/vt_share_bad.log; then echo "the check failed on the bad case, as it must"; \
+	else echo "the check stopped without a verdict"; exit 1; fi
+
+# cell count at two and four pipes, each synthesized on its own
+COUNT_PIPES := 2 4
+$(foreach pipes,$(COUNT_PIPES),$(eval $(SUMS)/count_p$(pipes).sum: $(DESIGN_FILES) $(wildcard design.json) \
+    tools/synth.tcl tools/synth_variant.tcl tools/equiv.mk $(FUNC_SDC)))
+build/count-p%/synth.v: $(SUMS)/count_p%.sum
+	@mkdir -p $(@D)
+	@printf '%s\n' $(DESIGN_FILES) > $(@D)/synth.files
+	$(call synthesize_variant,$@,$(@D)/synth.files,$(@D)/synth.log,$(@D),PIPES=$*,)
+
+count-pipes: $(foreach pipes,$(COUNT_PIPES),build/count-p$(pipes)/synth.v)
+	@for pipes in $(COUNT_PIPES); do \
+	    awk -v pipes=$$pipes '$$NF == "cells" { cells = $$1; area = $$2 } /fakeregfile/ { macros += $$2 } \
+	        END { printf "PIPES = %d: %d cells, %.1f um2, %.1f um2 without the macros\n", pipes, cells, area, area - macros }' \
+	        build/count-p$$pipes/synth_cells.txt; \
+	done
+
+# continuous integration, in order, to the first failure
+CHECK := build/check
+# function checks
+CHECK_FUNCTION := lock,design,bench,mutants
+# layout that the check builds; the routing stages go here once they are in
+CHECK_LAYOUT := place
+CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv
+
+check:
+	@passed=0; failed=0; left=""; \
+	for step in $(CHECK_STEPS); do \
+	    if [ $$failed -gt 0 ]; then left="$$left $$step"; continue; fi; \
+	    start=$$(date +%s); echo "check: $$step"; \
+	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+	    else failed=$$((failed + 1)); result=failed; fi; \
+	    echo "check: $$step $$result after $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$left" ]; then echo "check: not run after the failure:$$left"; fi; \
+	echo "check: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# a sign-off run passes on exit 0 with PASS, PARTIAL for a part, or OPEN for the pending list alone
+define judge_signoff
+@verdict=$$(tail -n 1 $(CHECK)/$(1).log); status=$$(cat $(CHECK)/$(1).status); \
+case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF PARTIAL"*|"SIGNOFF OPEN"*) test "$$status" = 0 ;; *) false ;; esac
+endef
+
+check-function:
+	@mkdir -p $(CHECK)
+	@{ signoff run signoff/$(TOP).toml -j $(THREADS) --only $(CHECK_FUNCTION) --out $(CHECK)/function; \
+	    echo $$? > $(CHECK)/function.status; } 2>&1 | tee $(CHECK)/function.log
+	$(call judge_signoff,function)
+
+check-early: $(BUILD)/5_place.def
+	@mkdir -p $(CHECK)
+	@{ signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(CHECK)/early; \
+	    echo $$? > $(CHECK)/early.status; } 2>&1 | tee $(CHECK)/early.log
+	$(call judge_signoff,early)
+
+include flow/stages.mk
