@@ -6,6 +6,89 @@ source $platform/setRC.tcl
 set_dont_use $dont_use
 set_dont_use $repair_dont_use
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# The macros' read and write enables take scan_en from a branch of their own, because through the tree
+# it reaches them too late for their setup. The gates that take scan_en or its complement, within a few
+# gates of an enable pin, are moved to the branch of the same polarity; their logic is unchanged.
+set scan_en_port [[$block findBTerm scan_en] getNet]
+set polarity [dict create $scan_en_port 1]
+set queue [list $scan_en_port]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach term [$net getITerms] {
+        if {![$term isInputSignal] || ![regexp {^(BUF|INV|CKINV)} [[[$term getInst] getMaster] getName] -> kind]} {
+            continue
+        }
+        set out [[$term getInst] findITerm Y]
+        if {[$out getNet] eq "NULL" || [dict exists $polarity [$out getNet]]} continue
+        dict set polarity [$out getNet] [expr {$kind eq "BUF" ? [dict get $polarity $net] : ![dict get $polarity $net]}]
+        lappend queue [$out getNet]
+    }
+}
+set rewired {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni [list $register_file $stack_memory]} continue
+    foreach pin {ren_in wen_in} {
+        set queue [list [[$inst findITerm $pin] getNet] 0]
+        while {[llength $queue]} {
+            set queue [lassign $queue net depth]
+            foreach driver [$net getITerms] {
+                if {![$driver isOutputSignal] || [regexp {^(SDF|ICG|fake)} [[[$driver getInst] getMaster] getName]]} {
+                    continue
+                }
+                foreach term [[$driver getInst] getITerms] {
+                    if {![$term isInputSignal] || [$term getNet] eq "NULL"} continue
+                    if {[dict exists $polarity [$term getNet]]} {
+                        dict set rewired $term [dict get $polarity [$term getNet]]
+                    } elseif {$depth < $macro_enable_depth} {
+                        lappend queue [$term getNet] [expr {$depth + 1}]
+                    }
+                }
+            }
+        }
+    }
+}
+set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+foreach {sense cell} [list 1 $scan_en_macro_buffer 0 $scan_en_macro_inverter] {
+    dict set branch $sense [odb::dbNet_create $block scan_en_macro_$sense]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_en_macro_$sense]
+    [$driver findITerm A] connect $scan_en_port
+    [$driver findITerm Y] connect [dict get $branch $sense]
+    $driver setLocation [expr {[$port_box xMax] + round($macro_enable_inset * $dbu)}] [$port_box yMin]
+    $driver setPlacementStatus PLACED
+}
+dict for {term sense} $rewired {
+    set net [$term getNet]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    $term disconnect
+    $net setDoNotTouch $held
+    $term connect [dict get $branch $sense]
+}
+
+# buffers and inverters of scan_en left without loads
+set removed 0
+set dead 1
+while {$dead} {
+    set dead 0
+    dict for {net sense} $polarity {
+        if {$net eq $scan_en_port || [llength [$net getITerms]] > 1} continue
+        set inst [[lindex [$net getITerms] 0] getInst]
+        set source [[$inst findITerm A] getNet]
+        set held [$source isDoNotTouch]
+        foreach object [list $inst $net $source] { $object setDoNotTouch 0 }
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        $source setDoNotTouch $held
+        dict unset polarity $net
+        incr dead
+        incr removed
+    }
+}
+puts "place: [dict size $rewired] gate inputs of macro enables on their own scan_en branch, $removed cells removed"
+
 # a buffer on every port that switches
 buffer_ports -inputs -outputs
 
@@ -13,7 +96,22 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -routability_driven -skip_initial_place -density $place_density \
     -pad_left $place_pad -pad_right $place_pad
 estimate_parasitics -placement
+
+# The trunk of the scan_en tree, above the buffers that drive the scan flops, is opened to repair, since as
+# built it reaches the flops' scan enables about 30 ps too late for their setup. The leaf buffers stay as they are.
+set trunk 0
+foreach inst [$block getInsts] {
+    if {![regexp {^scan_en_tree_([0-9]+)_} [$inst getName] -> level] || $level == 0} continue
+    $inst setDoNotTouch 0
+    foreach term [$inst getITerms] {
+        if {[$term isOutputSignal]} { [$term getNet] setDoNotTouch 0 }
+    }
+    incr trunk
+}
+puts "place: $trunk buffers of the scan_en trunk opened to repair"
+
 repair_design
+repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
 check_placement

@@ -88,6 +88,11 @@ set scan_en_branching 8
 
 # placement
 set place_density 0.70
+set place_setup_margin 30
+set scan_en_macro_buffer BUFx12f_ASAP7_75t_L
+set scan_en_macro_inverter INVx8_ASAP7_75t_L
+set macro_enable_depth 3
+set macro_enable_inset 2.0
 set place_pad 1
 # buffers and inverters that repair adds stay off SLVT, which is kept for the logic on late paths
 set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}

@@ -13,7 +13,7 @@ module vl_csr #(
   output logic             ack,
   output logic [31:0]      ack_rdata,
 
-  output logic [7:0][31:0] ten,
+  output logic [7:0][31:0] ten_next,
   input  logic [7:0]       ten_block,
   input  logic [7:0][3:0]  depth,
   input  logic [7:0]       ovf_set,
@@ -36,6 +36,8 @@ module vl_csr #(
 );
 
   localparam logic [31:0] ID = 32'h564c0000 + 32'(PIPES);
+
+  logic [7:0][31:0] ten;
 
   // request taken from the AXI domain, performed one cycle later
   logic        op_valid;
@@ -102,12 +104,18 @@ module vl_csr #(
 
   // thread enables
   for (genvar w = 0; w < 8; w++) begin : g_ten
-    always_ff @(posedge clk) begin
+    always_comb begin
       if (rst) begin
-        ten[w] <= '1;
+        ten_next[w] = '1;
       end else if (write & (op_word == 10'(4 + w)) & ~ten_block[w]) begin
-        ten[w] <= (ten[w] & ~byte_mask) | (op_wdata & byte_mask);
+        ten_next[w] = (ten[w] & ~byte_mask) | (op_wdata & byte_mask);
+      end else begin
+        ten_next[w] = ten[w];
       end
+    end
+
+    always_ff @(posedge clk) begin
+      ten[w] <= ten_next[w];
     end
   end
 

@@ -36,7 +36,9 @@ module vl_fma (
   // f2: compressor tree, addend alignment
   logic [48:0] f2_tree_sum;
   logic [48:0] f2_tree_carry;
-  logic [75:0] f2_addend_aligned;
+  logic [75:0] f2_addend_shifted;
+  logic        f2_align_last;
+  logic        f2_align_fill;
   logic        f2_subtract;
   logic        f2_addend_sticky;
   logic [8:0]  f2_exponent_base;
@@ -60,7 +62,9 @@ module vl_fma (
     .neg_addend        (neg_addend),
     .tree_sum          (f2_tree_sum),
     .tree_carry        (f2_tree_carry),
-    .addend_aligned    (f2_addend_aligned),
+    .addend_shifted    (f2_addend_shifted),
+    .align_last        (f2_align_last),
+    .align_fill        (f2_align_fill),
     .subtract          (f2_subtract),
     .addend_sticky     (f2_addend_sticky),
     .exponent_base     (f2_exponent_base),
@@ -94,7 +98,9 @@ module vl_fma (
     .enable            (stage_enable[3]),
     .tree_sum          (f2_tree_sum),
     .tree_carry        (f2_tree_carry),
-    .addend_aligned    (f2_addend_aligned),
+    .addend_shifted    (f2_addend_shifted),
+    .align_last        (f2_align_last),
+    .align_fill        (f2_align_fill),
     .subtract          (f2_subtract),
     .addend_sticky     (f2_addend_sticky),
     .exponent_base     (f2_exponent_base),

@@ -12,7 +12,9 @@ module vl_fma_f2 (
   input  logic             neg_addend,
   output logic [48:0]      tree_sum,
   output logic [48:0]      tree_carry,
-  output logic [75:0]      addend_aligned,
+  output logic [75:0]      addend_shifted,
+  output logic             align_last,
+  output logic             align_fill,
   output logic             subtract,
   output logic             addend_sticky,
   output logic [8:0]       exponent_base,
@@ -73,23 +75,24 @@ module vl_fma_f2 (
   assign distance = distance_half ^ {distance_generate[4][8:0], 1'b1};
 
   // addend alignment, complemented for a subtraction
+  // The shift by 64 and the fill for a far addend are left to F3, which has room for them.
   logic        align_low;
   logic        align_high;
   logic [75:0] align_start;
-  logic [75:0] align_stage [8];
-  logic [75:0] aligned;
+  logic [75:0] align_stage [7];
+  logic [75:0] shifted;
 
   assign align_start = {addend_mantissa ^ {24{subtract_next}}, {52{subtract_next}}};
   assign align_stage[0] = align_start;
 
   // the lowest distance bit settles first, so it drives the first level
-  for (genvar level = 0; level < 7; level++) begin : g_align
+  for (genvar level = 0; level < 6; level++) begin : g_align
     assign align_stage[level+1] = distance[level] ? {{(1<<level){subtract_next}}, align_stage[level][75:(1<<level)]} : align_stage[level];
   end
 
   assign align_low = distance[9] | product_zero;
   assign align_high = ~distance[9] & (distance[8] | distance[7]);
-  assign aligned = align_low ? align_start : (align_high ? {76{subtract_next}} : align_stage[7]);
+  assign shifted = align_low ? align_start : align_stage[6];
 
   // sticky of the bits shifted out, from the trailing zero count
   logic [4:0] trailing_zeros;
@@ -127,7 +130,9 @@ module vl_fma_f2 (
   always_ff @(posedge stage_clk) begin
     tree_sum <= final_pair[0];
     tree_carry_q <= {final_pair[1][48:8], final_pair[1][6]};
-    addend_aligned <= aligned;
+    addend_shifted <= shifted;
+    align_last <= distance[6] & ~align_low;
+    align_fill <= align_high & ~align_low;
     subtract <= subtract_next;
     addend_sticky <= sticky_next;
     exponent_base <= align_low ? {1'b0, c[30:23]} : exponent_sum[8:0];

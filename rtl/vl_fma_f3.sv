@@ -4,7 +4,9 @@ module vl_fma_f3 (
   input  logic        enable,
   input  logic [48:0] tree_sum,
   input  logic [48:0] tree_carry,
-  input  logic [75:0] addend_aligned,
+  input  logic [75:0] addend_shifted,
+  input  logic        align_last,
+  input  logic        align_fill,
   input  logic        subtract,
   input  logic        addend_sticky,
   input  logic [8:0]  exponent_base,
@@ -29,6 +31,11 @@ module vl_fma_f3 (
   output logic        special_inf_out,
   output logic        special_sign_out
 );
+
+  // last alignment level and the fill for a far addend
+  logic [75:0] addend_aligned;
+
+  assign addend_aligned = align_fill ? {76{subtract}} : (align_last ? {{64{subtract}}, addend_shifted[75:64]} : addend_shifted);
 
   // merge with the addend
   logic [77:0] merge_u;

@@ -9,7 +9,7 @@ module vl_issue (
   output logic             hold_valid,
   output logic [5:0]       hold_op,
   output logic [2:0]       hold_warp,
-  output logic [2:0][2:0]  hold_warp_copy,
+  output logic [3:0][7:0]  hold_warp_copy,
   output logic [3:0]       hold_rd,
   output logic [3:0]       hold_ra,
   output logic [3:0]       hold_rb,
@@ -73,11 +73,12 @@ module vl_issue (
   // bits 31:25 are reserved and ignored
   assign unused_reserved = ^iss_data[31:25];
 
-  // copies of the warp field for the selector's per-warp selects, to keep their fan-out off the decision
-  for (genvar i = 0; i < 3; i++) begin : g_warp_copy
+  // one-hot copies of the warp field for the selector's per-warp selects, to keep their fan-out and
+  // decoding off the decision
+  for (genvar i = 0; i < 4; i++) begin : g_warp_copy
     always_ff @(posedge clk) begin
       if (accept) begin
-        hold_warp_copy[i] <= iss_data[8:6];
+        hold_warp_copy[i] <= 8'd1 << iss_data[8:6];
       end
     end
   end

@@ -231,8 +231,11 @@ module vl_mem (
   assign return_count_next = return_fire ? (lr_pop ? return_count : return_count + 3'd1) : (lr_pop ? return_count - 3'd1 : return_count);
   assign return_position = return_count - 3'(lr_pop);
 
+  // While mem_r_ready is high the slot at the tail and the tag after the last one are free, so they take the
+  // bus whether or not a beat comes, and only a handshake moves the tail and the count. This keeps
+  // mem_r_valid off the enables of the buffer.
   always_ff @(posedge clk) begin
-    if (return_fire) begin
+    if (mem_r_ready) begin
       return_data[return_tail] <= mem_r_data;
     end
   end
@@ -247,7 +250,7 @@ module vl_mem (
     end
 
     always_ff @(posedge clk) begin
-      if (return_fire & (return_position == 3'(i))) begin
+      if (mem_r_ready & (return_position == 3'(i))) begin
         return_tag[i] <= {mem_r_entry, mem_r_thread, mem_r_slot_valid};
       end else if (lr_pop) begin
         return_tag[i] <= behind;
@@ -267,9 +270,13 @@ module vl_mem (
     end
   end
 
+  logic return_full_next;
+
+  assign return_full_next = ~lr_pop & ((return_count == 3'd4) | ((return_count == 3'd3) & return_fire));
+
   // low from the edge that samples rst_n low, high from the third edge after the tree releases
   always_ff @(posedge clk) begin
-    mem_r_ready <= rst_n & core_run & (return_count_next != 3'd4);
+    mem_r_ready <= rst_n & core_run & ~return_full_next;
   end
 
   assign return_present = (return_count != 3'd0);
@@ -279,12 +286,15 @@ module vl_mem (
 
   // The beat that write-back filters next: the second one while it holds the first, else
   // the one arriving now, since the buffer is then empty. Registered to keep the mux off that path.
+  // A tag taken without a handshake is never used, since the candidate is then not valid.
   logic [26:0] return_incoming;
-  logic [26:0] second_next;
+  logic [26:0] second_kept;
+  logic        take_incoming;
   logic [26:0] candidate_tag;
 
   assign return_incoming = {mem_r_entry, mem_r_thread, mem_r_slot_valid};
-  assign second_next = (return_fire & (return_position == 3'd1)) ? return_incoming : (lr_pop ? return_tag[2] : return_tag[1]);
+  assign second_kept = lr_pop ? return_tag[2] : return_tag[1];
+  assign take_incoming = ~lr_held_next | (mem_r_ready & (return_position == 3'd1));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -295,7 +305,7 @@ module vl_mem (
   end
 
   always_ff @(posedge clk) begin
-    candidate_tag <= lr_held_next ? second_next : return_incoming;
+    candidate_tag <= take_incoming ? return_incoming : second_kept;
   end
 
   assign {lr_candidate_entry, lr_candidate_thread, lr_candidate_slot_valid} = candidate_tag;

@@ -30,6 +30,9 @@ module vl_pipe (
   logic [31:0]       imm2;
   logic [9:0]        stage_clk;
   logic [9:3]        float_op;
+  logic [31:0]       select_a;
+  logic [31:0]       select_b;
+  logic [31:0]       select_c;
 
   logic [31:0] word_a;
   logic [31:0] word_b;
@@ -133,6 +136,13 @@ module vl_pipe (
     float_op[9:4] <= float_op[8:3];
   end
 
+  // crossbar selects, decoded one cycle ahead of the crossbar
+  always_ff @(posedge clk) begin
+    select_a <= 32'd1 << thread[0];
+    select_b <= 32'd1 << thread[1];
+    select_c <= 32'd1 << thread[2];
+  end
+
   always_ff @(posedge stage_clk[0]) begin
     op0 <= issue_op;
     imm0 <= issue_imm;
@@ -169,9 +179,9 @@ module vl_pipe (
 
   vl_xbar u_xbar (
     .operand  (operand),
-    .thread_a (thread[1]),
-    .thread_b (thread[2]),
-    .thread_c (thread[3]),
+    .select_a (select_a),
+    .select_b (select_b),
+    .select_c (select_c),
     .word_a   (word_a),
     .word_b   (word_b),
     .word_c   (word_c)

@@ -20,7 +20,7 @@ module vl_rstack (
   output logic [31:0]     msk_mask,
   output logic            msk_vote,
 
-  output logic [7:0][31:0] top_mask,
+  output logic [7:0][31:0] top_next,
   output logic [7:0][3:0]  depth,
   output logic [7:0]       ovf_set,
   output logic [7:0]       unf_set,
@@ -31,6 +31,8 @@ module vl_rstack (
   localparam logic [5:0] OP_BRA  = 6'h38;
   localparam logic [5:0] OP_JOIN = 6'h39;
   localparam logic [5:0] OP_VOTE = 6'h3a;
+
+  logic [7:0][31:0] top_mask;
 
   // join read in cycle 8
   logic       read_enable;
@@ -136,16 +138,29 @@ module vl_rstack (
 
     assign here = (mk_warp == 3'(w));
 
+    always_comb begin
+      if (rst) begin
+        top_next[w] = '1;
+      end else if (here & push) begin
+        top_next[w] = mk_taken;
+      end else if (here & pop) begin
+        top_next[w] = read_data[31:0];
+      end else begin
+        top_next[w] = top_mask[w];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      top_mask[w] <= top_next[w];
+    end
+
     always_ff @(posedge clk) begin
       if (rst) begin
-        top_mask[w] <= '1;
-        depth[w]    <= '0;
+        depth[w] <= '0;
       end else if (here & push) begin
-        top_mask[w] <= mk_taken;
-        depth[w]    <= depth[w] + 4'd2;
+        depth[w] <= depth[w] + 4'd2;
       end else if (here & pop) begin
-        top_mask[w] <= read_data[31:0];
-        depth[w]    <= depth[w] - 4'd1;
+        depth[w] <= depth[w] - 4'd1;
       end
     end
   end

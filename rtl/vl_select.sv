@@ -13,7 +13,7 @@ module vl_select #(
   input  logic                               hold_valid,
   input  logic [5:0]                         hold_op,
   input  logic [2:0]                         hold_warp,
-  input  logic [2:0][2:0]                    hold_warp_copy,
+  input  logic [3:0][7:0]                    hold_warp_copy,
   input  logic [3:0]                         hold_rd,
   input  logic [3:0]                         hold_ra,
   input  logic [3:0]                         hold_rb,
@@ -34,8 +34,8 @@ module vl_select #(
   output logic                               alloc,
   output logic [31:0]                        alloc_mask,
 
-  input  logic [7:0][31:0]                   top_mask,
-  input  logic [7:0][31:0]                   ten,
+  input  logic [7:0][31:0]                   top_next,
+  input  logic [7:0][31:0]                   ten_next,
 
   input  logic                               force_req,
   output logic                               force_ack,
@@ -141,15 +141,6 @@ module vl_select #(
     return part[0];
   endfunction
 
-  function automatic logic [5:0] thread_count(input logic [31:0] mask);
-    logic [5:0] count;
-    count = '0;
-    for (int t = 0; t < 32; t++) begin
-      count = count + 6'(mask[t]);
-    end
-    return count;
-  endfunction
-
   // greedy whole-pair group: pending pairs in order while the threads number at most PIPES
   function automatic logic [15:0] group_of(input logic [16:0][COUNT-1:0] prior, input logic [15:0] pend,
                                            input logic [15:0] dbl);
@@ -188,6 +179,16 @@ module vl_select #(
     return pairs;
   endfunction
 
+  // pairs of the held instruction's warp, picked by a one-hot copy of its warp field
+  function automatic logic [15:0] pick_pairs(input logic [7:0][15:0] values, input logic [7:0] select);
+    logic [15:0] pairs;
+    pairs = '0;
+    for (int w = 0; w < 8; w++) begin
+      pairs = pairs | ({16{select[w]}} & values[w]);
+    end
+    return pairs;
+  endfunction
+
   // per-warp first group, from the stack top and thread enables of the cycle before
   logic [7:0][31:0] warp_amask;
   logic [7:0][15:0] warp_first;
@@ -204,15 +205,19 @@ module vl_select #(
     logic [15:0]             dbl;
     logic [16:0][COUNT-1:0] prior;
     logic [15:0]             first;
-    logic [5:0]              total;
+    total_t                  total;
     logic                    full;
 
-    assign mask  = top_mask[w] & ten[w];
+    // the active mask in a copy of its own, loaded at the edges that load the stack top and thread enables
+    always_ff @(posedge clk) begin
+      mask <= top_next[w] & ten_next[w];
+    end
+
     assign pend  = pair_any(mask);
     assign dbl   = pair_both(mask);
     assign prior = pair_prefix(pend, dbl);
     assign first = group_of(prior, pend, dbl);
-    assign total = thread_count(mask);
+    assign total = pair_total(pend, dbl);
 
     // the first group holds exactly PIPES threads when some pair ends at that count
     always_comb begin
@@ -239,8 +244,8 @@ module vl_select #(
         warp_rest[w]      <= pend & ~first;
         warp_rest_dbl[w]  <= dbl & ~first;
         warp_none[w]      <= ~|pend;
-        warp_solo[w]      <= (total <= 6'(PIPES));
-        warp_fits[w]      <= (total < 6'(2 * PIPES)) | ((total == 6'(2 * PIPES)) & full);
+        warp_solo[w]      <= ~total[PIPES];
+        warp_fits[w]      <= ~total[2*PIPES] & (~total[2*PIPES-1] | full);
       end
     end
   end
@@ -313,13 +318,13 @@ module vl_select #(
   logic              ready_next;
 
   assign first         = ~started;
-  assign sel_none      = warp_none[hold_warp_copy[0]];
-  assign sel_first     = warp_first[hold_warp_copy[0]];
-  assign sel_first_dbl = warp_first_dbl[hold_warp_copy[1]];
-  assign sel_rest      = warp_rest[hold_warp_copy[1]];
-  assign sel_rest_dbl  = warp_rest_dbl[hold_warp_copy[2]];
-  assign sel_solo      = warp_solo[hold_warp_copy[0]];
-  assign sel_fits      = warp_fits[hold_warp_copy[0]];
+  assign sel_none      = |(warp_none & hold_warp_copy[0]);
+  assign sel_first     = pick_pairs(warp_first, hold_warp_copy[0]);
+  assign sel_first_dbl = pick_pairs(warp_first_dbl, hold_warp_copy[1]);
+  assign sel_rest      = pick_pairs(warp_rest, hold_warp_copy[2]);
+  assign sel_rest_dbl  = pick_pairs(warp_rest_dbl, hold_warp_copy[3]);
+  assign sel_solo      = |(warp_solo & hold_warp_copy[0]);
+  assign sel_fits      = |(warp_fits & hold_warp_copy[0]);
   assign sel_amask     = warp_amask[hold_warp];
 
   // the per-warp selects serve the first cycle in the holding register, the registers below all later ones

@@ -190,8 +190,28 @@ module vl_wb #(
     end
   end
 
+  // The write decision and target threads of cycle 9 are registered a cycle early. The decision has a copy
+  // for each slice and the targets are one-hot, so that no register drives the write selects of all macros.
+  localparam int SLICE_BANKS = 8 / PIPES;
+
+  logic [PIPES-1:0]       write_slot;
+  logic [PIPES-1:0][31:0] write_target;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      write_slot <= '0;
+    end else begin
+      write_slot <= {PIPES{writes7}};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < PIPES; k++) begin
+      write_target[k] <= {32{pipe_valid[k][7]}} & (32'd1 << pipe_thread[k][7]);
+    end
+  end
+
   // write controls for cycle 9, registered at the end of cycle 8
-  logic                            writes8;
   logic [15:0][1:0][PIPES-1:0]     pipe_select_next;
   logic [15:0][1:0][3:0]           beat_select_next;
   logic [15:0][1:0][3:0]           beat_select;
@@ -200,14 +220,12 @@ module vl_wb #(
   logic [6:0]                      beat_row;
   logic [3:0][31:0]                beat_load_data;
 
-  assign writes8 = slot[9] & (op[9][5:4] != 2'b11);
-
   for (genvar p = 0; p < 16; p++) begin : g_pair
     for (genvar h = 0; h < 2; h++) begin : g_half
       localparam logic [4:0] THREAD = 5'((p / 8) * 16 + h * 8 + p % 8);
 
       for (genvar k = 0; k < PIPES; k++) begin : g_pipe
-        assign pipe_select_next[p][h][k] = writes8 & pipe_valid[k][8] & (pipe_thread[k][8] == THREAD);
+        assign pipe_select_next[p][h][k] = write_slot[(p % 8) / SLICE_BANKS] & write_target[k][THREAD];
       end
 
       for (genvar s = 0; s < 4; s++) begin : g_slot

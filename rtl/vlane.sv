@@ -98,7 +98,7 @@ module vlane #(
   logic                     hold_valid;
   logic [5:0]               hold_op;
   logic [2:0]               hold_warp;
-  logic [2:0][2:0]          hold_warp_copy;
+  logic [3:0][7:0]          hold_warp_copy;
   logic [3:0]               hold_rd;
   logic [3:0]               hold_ra;
   logic [3:0]               hold_rb;
@@ -163,8 +163,8 @@ module vlane #(
   );
 
   // slot decision and broadcast
-  logic [7:0][31:0]                  top_mask;
-  logic [7:0][31:0]                  ten;
+  logic [7:0][31:0]                  top_next;
+  logic [7:0][31:0]                  ten_next;
   logic [7:0]                        ten_block;
   logic                              force_req;
   logic                              force_ack;
@@ -231,8 +231,8 @@ module vlane #(
     .alloc_entry    (alloc_entry),
     .alloc          (alloc),
     .alloc_mask     (alloc_mask),
-    .top_mask       (top_mask),
-    .ten            (ten),
+    .top_next       (top_next),
+    .ten_next       (ten_next),
     .ten_block      (ten_block),
     .force_req      (force_req),
     .force_ack      (force_ack),
@@ -489,7 +489,7 @@ module vlane #(
     .msk_warp  (msk_warp),
     .msk_mask  (msk_mask),
     .msk_vote  (msk_vote),
-    .top_mask  (top_mask),
+    .top_next  (top_next),
     .depth     (depth),
     .ovf_set   (ovf_set),
     .unf_set   (unf_set),
@@ -519,7 +519,7 @@ module vlane #(
     .req_wstrb  (req_wstrb),
     .ack        (ack),
     .ack_rdata  (ack_rdata),
-    .ten        (ten),
+    .ten_next   (ten_next),
     .ten_block  (ten_block),
     .depth      (depth),
     .ovf_set    (ovf_set),
