@@ -29,7 +29,7 @@ Units
      - eight banks of two ``vl_sram_128x64``, read sequencing, operand
        registers, write selects and masks
    * - ``vl_xbar``
-     - operand crossbar: three 32:1 selects of 32 bits for each pipe
+     - operand crossbar: three 32:1 AND-OR selects of 32 bits for each pipe, with one-hot selects
    * - ``vl_pipe``
      - one pipe: operand registers, ``vl_fma``, ``vl_alu``, result delay and
        the control that travels with the group
@@ -238,13 +238,14 @@ the same logic depth, and no stage was added for timing.
      - unpack A and B, radix-4 Booth recoding, 13 partial-product rows reduced
        to six by 4:2 and 3:2 compressors, exponent sum, special operands
    * - F2
-     - last two 4:2 levels, addend unpack, exponent difference, 76-bit
-       alignment shift (complemented for a subtraction), sticky bit from a
-       trailing-zero count
+     - last two 4:2 levels, addend unpack, exponent difference, the lower
+       levels of the 76-bit alignment shift, sticky bit from a trailing-zero
+       count
    * - F3
-     - 3:2 merge with the aligned addend (78 bits, signed), leading-digit
-       anticipation and the leading-zero count to 16-bit groups, 8-bit
-       conditional sums, exact-zero detection
+     - the shift-by-64 level of the alignment and the fill of a far addend
+       (complemented for a subtraction), 3:2 merge with the aligned addend (78
+       bits, signed), leading-digit anticipation and the leading-zero count to
+       16-bit groups, 8-bit conditional sums, exact-zero detection
    * - F4
      - block carries and sign, complement select, leading-zero count finished
        and limited at the smallest normal exponent
@@ -449,8 +450,9 @@ uncertainty and 5% OCV (10% on the macros, which have only a typical view).
      - clock-to-output 218 ps (240 derated) and about 30 ps of wire into the
        operand register
    * - crossbar
-     - operand register, up to 150 um of operand bus, five levels of 2:1
-       selection into the pipe register
+     - operand register, up to 150 um of operand bus, a 32-way AND-OR with a
+       one-hot select registered a cycle early beside the pipe, into the pipe
+       register
    * - FMA stage
      - about 520 ps of logic
    * - write
