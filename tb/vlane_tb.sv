@@ -1018,8 +1018,9 @@ class vl_bench;
 
   // latency probe
 
-  // writes rd with op in warp w (single thread t), then a vote reads rd with its decision d cycles after the writer's
-  task probe_one(bit [5:0] op, int w, int t, int d, bit delayed, output bit saw_new);
+  // writes rd with op in warp w on the threads of the enable mask, then a vote reads rd with its decision d cycles
+  // after the writer's; both run the same groups, so every thread sees the same distance
+  task probe_one(bit [5:0] op, int w, int d, bit delayed, output bit [31:0] saw_new);
     int tag1 = 0;
     int tag2 = 0;
     longint d1 = 0;
@@ -1039,41 +1040,55 @@ class vl_bench;
     drain();
     mask_at = tag_instr[tag2].mask_at;
     found = 1'b0;
-    saw_new = 1'b0;
+    saw_new = '0;
     foreach (mask_log[i])
       if (mask_log[i].at == mask_at && mask_log[i].warp == w && mask_log[i].vote) begin
         found = 1'b1;
-        saw_new = mask_log[i].mask[t];
+        saw_new = mask_log[i].mask;
       end
     if (!found) fail($sformatf("probe of op %h: no vote mask in cycle %0d", op, mask_at));
     if (tag_instr[tag2].first_at != d1 + d) fail("probe vote not decided at the planned cycle");
   endtask
 
   // sweeps the dependent's decision from 8 to 13 cycles after the writer's; the write lands between the last
-  // decision that sees the old value and the first that sees the new one
-  task probe(bit [5:0] op, string what, int w = 7, bit delayed = 1'b1, int lo = 8, int hi = 13);
-    bit seen[int];
-    int first_new = 0;
-    int t = 5;
+  // decision that sees the old value and the first that sees the new one, in every thread of the mask
+  task probe(bit [5:0] op, string what, int w = 7, bit delayed = 1'b1, int lo = 8, int hi = 13,
+             bit [31:0] threads = 32'hFFFF_FFFF);
+    bit [31:0] seen[int];
+    int first_new[THREADS];
+    int latency = 0;
     phase = {"probe of ", what};
-    set_ten(w, 32'h1 << t);
+    set_ten(w, threads);
     void'(issue(op2(OP_LI, w, 1, 0, 0, 0, 32'h3FC00000)));
     void'(issue(op2(OP_LI, w, 2, 0, 0, 0, 32'h40200000)));
     void'(issue(op2(OP_LI, w, 3, 0, 0, 0, 32'h3F800000)));
     drain();
     for (int d = lo; d <= hi; d++) begin
-      bit s;
-      probe_one(op, w, t, d, delayed, s);
+      bit [31:0] s;
+      probe_one(op, w, d, delayed, s);
       seen[d] = s;
+      if ((s & ~threads) != 0) fail($sformatf("probe of %s: vote mask %h outside the enabled threads", what, s));
     end
-    first_new = -1;
-    for (int d = lo; d <= hi; d++)
-      if (seen[d] && first_new < 0) first_new = d;
-    for (int d = lo; d <= hi; d++)
-      if (seen[d] != (first_new >= 0 && d >= first_new)) fail($sformatf("probe of %s: value seen at %0d out of order", what, d));
-    if (first_new < 0) fail($sformatf("probe of %s: the new value was never seen", what));
-    else if (first_new == lo) fail($sformatf("probe of %s: the new value was seen %0d cycles after the write's decision", what, lo));
-    else note_latency(what, first_new - 1);
+    latency = -1;
+    for (int t = 0; t < THREADS; t++) begin
+      if (!threads[t]) continue;
+      first_new[t] = -1;
+      for (int d = lo; d <= hi; d++)
+        if (seen[d][t] && first_new[t] < 0) first_new[t] = d;
+      for (int d = lo; d <= hi; d++)
+        if (seen[d][t] != (first_new[t] >= 0 && d >= first_new[t]))
+          fail($sformatf("probe of %s: thread %0d saw the value at %0d out of order", what, t, d));
+      if (first_new[t] < 0) begin
+        fail($sformatf("probe of %s: thread %0d never saw the new value", what, t));
+      end else if (first_new[t] == lo) begin
+        fail($sformatf("probe of %s: thread %0d saw the new value %0d cycles after the write's decision", what, t, lo));
+      end else if (latency < 0) begin
+        latency = first_new[t] - 1;
+        note_latency(what, latency);
+      end else if (first_new[t] - 1 != latency) begin
+        note_latency($sformatf("%s thread %0d", what, t), first_new[t] - 1);
+      end
+    end
     set_ten(w, '1);
   endtask
 

@@ -69,7 +69,7 @@
 
   // binary32 operations: directed vectors, then random operands
 
-  bit [31:0] vectors[0:8191];
+  bit [31:0] vectors[0:16383];
 
   task fp_batch(bit [5:0] op, bit [31:0] a[THREADS], bit [31:0] b[THREADS], bit [31:0] c[THREADS], int serial);
     bit [31:0] base = 32'h0100_0000 + 32'(serial * 1024);
@@ -110,18 +110,21 @@
       int idx[$];
       for (int i = 0; i < count; i++)
         if (vectors[5*i] == 32'(ops[o])) idx.push_back(i);
-      for (int s = 0; s < idx.size(); s += THREADS) begin
+      // each vector once in every pipe: thread bits 0 and 3 choose the pipe of a fully active group
+      for (int batch = 0; batch < PIPES * ((idx.size() + THREADS - 1) / THREADS); batch++) begin
         bit [31:0] a[THREADS];
         bit [31:0] b[THREADS];
         bit [31:0] c[THREADS];
+        int turn = batch % PIPES;
         for (int t = 0; t < THREADS; t++) begin
-          int i = idx[(s + t) % idx.size()];
+          int i = idx[((batch / PIPES) * THREADS + (t ^ (turn & 1) ^ ((turn & 2) << 2))) % idx.size()];
           a[t] = vectors[5*i+1];
           b[t] = vectors[5*i+2];
           c[t] = vectors[5*i+3];
         end
         fp_batch(ops[o], a, b, c, serial++);
       end
+      drain();
     end
     for (int n = 0; n < 56; n++) begin
       bit [31:0] a[THREADS];
@@ -229,6 +232,27 @@
     end
   endtask
 
+  // a first group of two full pairs, then exactly left threads spread over later pairs, whole or half
+  function bit [31:0] boundary_mask(int left);
+    bit [31:0] m;
+    int first = pick(0, 5);
+    int n = 0;
+    m = pair_threads(first) | pair_threads(first + 1);
+    while (n < left) begin
+      int p = pick(first + 2, PAIRS - 1);
+      int low = pair_low(p);
+      if (m[low] || m[low + 8]) continue;
+      if (left - n >= 2 && chance(50)) begin
+        m |= pair_threads(p);
+        n += 2;
+      end else begin
+        m[chance(50) ? low : low + 8] = 1'b1;
+        n++;
+      end
+    end
+    return m;
+  endfunction
+
   task test_masks();
     memory_normal();
     for (int w = 0; w < WARPS; w++) setup_warp(w);
@@ -246,6 +270,83 @@
       random_ops(40, WARPS, 1'b0, 32'h0400_0000 + 32'(round * 16384));
       drain();
     end
+
+    // warps without an active thread beside warps with threads, split by each bit of the warp number
+    for (int round = 0; round < 6; round++) begin
+      phase = $sformatf("no active thread on the warps with bit %0d of the number %0d", round / 2, round % 2);
+      for (int w = 0; w < WARPS; w++)
+        set_ten(w, ((w >> (round / 2)) & 1) == round % 2 ? 32'h0 : (rnd() | 32'h1 << pick(0, 31)));
+      for (int i = 0; i < 2; i++)
+        for (int w = 0; w < WARPS; w++) begin
+          void'(issue(op2(OP_ADDI, w, 4 + i, 1 + i, 0, 0, rnd())));
+          void'(issue(op2(OP_VOTE, w, 0, 2 + i)));
+          void'(issue(op2(OP_FMA, w, 6 + i, 1, 2, 3)));
+        end
+      random_ops(16, WARPS, 1'b0, 32'h0480_0000 + 32'(round * 16384));
+      drain();
+    end
+
+    // every thread count from 0 to 32, the threads spread at random
+    for (int round = 0; round < 12; round++) begin
+      phase = $sformatf("random masks of every density, round %0d", round);
+      for (int w = 0; w < WARPS; w++) begin
+        bit [31:0] m = '0;
+        int n = (round * WARPS + w) % 33;
+        while ($countones(m) < n) m[pick(0, 31)] = 1'b1;
+        set_ten(w, m);
+      end
+      for (int i = 0; i < 24; i++) begin
+        int w = i % WARPS;
+        case (pick(0, 3))
+          0: void'(issue(op2(OP_ADDI, w, 4 + i % 8, 1 + i % 11, 0, 0, rnd())));
+          1: void'(issue(op2(OP_FMA, w, 4 + i % 8, 1, 2, 3)));
+          2: void'(issue(op2(OP_VOTE, w, 0, 1 + i % 11)));
+          default: void'(issue(op2(OP_TID, w, 4 + i % 8, 0, 0, 0, rnd())));
+        endcase
+      end
+      drain();
+    end
+
+    // pairs empty, half or fully active at random, so that the count left after each group takes every value
+    for (int round = 0; round < 24; round++) begin
+      phase = $sformatf("half-active pairs, round %0d", round);
+      for (int w = 0; w < WARPS; w++) begin
+        bit [31:0] m = '0;
+        if (w % 2 == 0) begin
+          set_ten(w, boundary_mask(8 + (round + w / 2) % 2));
+          continue;
+        end
+        for (int p = 0; p < PAIRS; p++) begin
+          int low = pair_low(p);
+          case (pick(0, 3))
+            0: ;
+            1: m[low] = 1'b1;
+            2: m[low + 8] = 1'b1;
+            default: begin
+              m[low] = 1'b1;
+              m[low + 8] = 1'b1;
+            end
+          endcase
+        end
+        set_ten(w, m);
+      end
+      for (int w = 0; w < WARPS; w++) begin
+        void'(issue(op2(OP_ADDI, w, 4 + round % 8, 1 + w % 11, 0, 0, rnd())));
+        void'(issue(op2(OP_VOTE, w, 0, 1 + round % 11)));
+      end
+      drain();
+    end
+
+    // nine threads left after the first group and a full group next, with half and whole pairs at the end
+    phase = "nine threads left after the first group";
+    set_ten(1, 32'h00D0_1F1F);
+    set_ten(2, 32'hC0D0_0F0F);
+    for (int w = 1; w <= 2; w++) begin
+      void'(issue(op2(OP_ADDI, w, 4, 1, 0, 0, 32'h77)));
+      void'(issue(op2(OP_VOTE, w, 0, 1)));
+    end
+    drain();
+
     // 24 threads in pairs of 2, 1, 2, 1 take eight groups
     phase = "24 threads in pairs of 2, 1, 2, 1 take eight groups";
     set_ten(0, 32'h55FF_55FF);
@@ -343,6 +444,20 @@
       store(i % 4, 10, 32'h0791_0000 + 32'(i * 256));
     end
     drain(60000);
+
+    // busy while only a load is outstanding
+    phase = "busy while only a load is outstanding";
+    memory_normal();
+    returns_held = 1'b1;
+    load_random(3, 2, 32'h07A8_0000);
+    tick(40);
+    axi_expect(A_STATUS);
+    void'(issue(op2(OP_ADDI, 3, 4, 2, 0, 0, 32'h1)));
+    tick(10);
+    axi_expect(A_STATUS);
+    returns_held = 1'b0;
+    drain();
+    axi_expect(A_STATUS);
 
     // a full load table holds the ninth load
     phase = "a full load table holds the ninth load";
@@ -501,6 +616,37 @@
     end
     drain();
 
+    // two levels of divergence on every warp, the depths read back at each level
+    phase = "two levels of divergence on every warp";
+    for (int w = 0; w < WARPS; w++) begin
+      void'(issue(op2(OP_LI, w, 7, 0, 0, 0, 32'(w))));
+      axi_expect(A_DEPTH);
+    end
+    for (int w = 0; w < WARPS; w++) branch(w, 9 + w % 4, 32'h500 + 32'(w));
+    drain();
+    axi_expect(A_DEPTH);
+    for (int w = WARPS - 1; w >= 0; w--) begin
+      branch(w, 13 - w % 3, 32'h600 + 32'(w));
+      void'(issue(op2(OP_ADDI, w, 7, 7, 0, 0, 32'h10)));
+      drain();
+      axi_expect(A_DEPTH);
+    end
+    for (int j = 0; j < 4; j++)
+      for (int w = 0; w < WARPS; w++) begin
+        join_(w, j < 2 ? 32'h600 + 32'(w) : 32'h500 + 32'(w));
+        void'(issue(op2(OP_ADDI, w, 7, 7, 0, 0, 32'h100 << j)));
+        void'(issue(op2(OP_VOTE, w, 0, 7)));
+        if (w % 3 == j % 3) begin
+          drain();
+          axi_expect(A_DEPTH);
+        end
+      end
+    drain();
+    axi_expect(A_DEPTH);
+    axi_expect(A_STATUS);
+    for (int w = 0; w < WARPS; w++) store(w, 7, 32'h0900_5000 + 32'(w * 256));
+    drain();
+
     // clearing the status bits
     phase = "clearing the status bits";
     axi_write(A_STATUS, 32'h0000_0800, 4'b0010);
@@ -548,7 +694,8 @@
 
   task test_axi();
     int together;
-    bit [11:0] unlisted[10] = '{12'h008, 12'h00C, 12'h030, 12'h03C, 12'h044, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC};
+    bit [11:0] unlisted[16] = '{12'h008, 12'h00C, 12'h030, 12'h03C, 12'h044, 12'h07C, 12'h0A0, 12'h100, 12'h800, 12'hFFC,
+                               12'h005, 12'h006, 12'h011, 12'h01E, 12'h083, 12'h09D};
     int ids[$];
     axi_expect(A_ID);
     axi_expect(A_STATUS);
@@ -599,8 +746,8 @@
     end
     $display("write and read accepted in one cycle %0d of 4 times", together);
 
-    // unlisted addresses and read-only registers
-    phase = "unlisted addresses and read-only registers";
+    // unlisted and unaligned addresses, and read-only registers
+    phase = "unlisted and unaligned addresses, and read-only registers";
     foreach (unlisted[i]) begin
       axi_write(unlisted[i], 32'hFFFF_FFFF);
       axi_expect(unlisted[i]);
@@ -728,6 +875,38 @@
     drain();
     expect_memory(32'h0A50_0000, 4, 9, '1);
     after_core_reset(1);
+
+    // register contents survive an idle core reset
+    phase = "register contents across an idle core reset";
+    memory_normal();
+    for (int w = 0; w < WARPS; w++)
+      for (int r = 1; r <= 14; r++) void'(issue(op2(OP_TID, w, r, 0, 0, 0, rnd())));
+    drain();
+    pulse_core(4);
+    tick(4);
+    for (int w = 0; w < WARPS; w++)
+      for (int r = 1; r <= 15; r++) store(w, r, 32'h0A58_0000 + 32'(w * 4096 + r * 128));
+    drain();
+
+    // a core reset cuts off back-to-back register writes; the write due at E0 + 4 falls on each macro in turn
+    for (int k = 0; k < 16; k++) begin
+      int w = k % WARPS;
+      int r = 1 + k % 14;
+      int tag = 0;
+      longint d2 = 0;
+      phase = $sformatf("core reset with E0 %0d cycles after the first decision of the second of two full writes", 4 + k);
+      void'(issue(op2(OP_ADDI, w, r, r, 0, 0, 32'h0101_0101 * (k + 1))));
+      tag = issue(op2(OP_ADDI, (w + 1) % WARPS, r, r, 0, 0, 32'h1010_1010 * (k + 1)));
+      wait_tag(tag);
+      while (tag_instr[tag].first_at < 0) tick();
+      d2 = tag_instr[tag].first_at;
+      while (now() < d2 + 3 + k) tick();
+      pulse_core(4);
+      tick(4);
+      store(w, r, 32'h0A59_0000 + 32'(k * 256));
+      store((w + 1) % WARPS, r, 32'h0A5A_0000 + 32'(k * 256));
+      drain();
+    end
 
     // core reset between a store's address and data, in both orders
     phase = "core reset between a store's address and data, in both orders";

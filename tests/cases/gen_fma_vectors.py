@@ -5,6 +5,10 @@ Each vector is five words: operation code, a, b, c and the expected result.
 The result is computed with exact rational arithmetic and one rounding to
 nearest even, independently of the SystemVerilog reference model. FMUL, FADD
 and FSUB results are also compared with NumPy's binary32 arithmetic.
+
+Besides the special values, the near ties put a guard bit of one and a single
+sticky bit close below it at every normalization distance, so that the sticky
+bit alone decides the rounding.
 """
 
 from fractions import Fraction
@@ -174,6 +178,17 @@ def directed():
               (op, 0x00FFFFFF, 0x3F000000, 0), (op, MINN, 0x3F7FFFFF, 0), (op, MINN, 0x3F7FFFFF, MINS)]
         for a in normals:
             v.append((op, a, normals[(normals.index(a) + 3) % len(normals)], normals[(normals.index(a) + 5) % len(normals)]))
+    # zero products of a zero and an arbitrary factor, with a zero addend of either sign
+    rng = random.Random(1356)
+    for op in OPS:
+        for k in range(8):
+            x = rng.getrandbits(32) & 0xBFFFFFFF if k % 2 else rng.getrandbits(32) & 0x807FFFFF
+            if (x & 0x7FFFFFFF) == 0:
+                x |= 1
+            for z in range(4):
+                zero = zeros[z % 2]
+                addend = zeros[(z // 2 + k) % 2]
+                v.append((op, zero, x, addend) if z < 2 else (op, x, zero, addend))
     rng = random.Random(20261224)
     for _ in range(300):
         op = rng.choice(list(OPS))
@@ -181,11 +196,108 @@ def directed():
     return v
 
 
+def encode(sign, mantissa, exponent):
+    """Packs sign * mantissa * 2**exponent, which must be an exact normal binary32."""
+    while mantissa >= 1 << 24:
+        assert mantissa & 1 == 0
+        mantissa >>= 1
+        exponent += 1
+    while mantissa < 1 << 23:
+        mantissa <<= 1
+        exponent -= 1
+    biased = exponent + 23 + 127
+    assert 1 <= biased <= 254
+    return (sign << 31) | (biased << 23) | (mantissa - (1 << 23))
+
+
+def near_tie(rng, case, lead, distance):
+    """Operands whose exact result has its lead at bit lead of the product's 48-bit field, an even
+    significand, a guard bit of 1 and at most one further bit, distance places below the guard (none for 0).
+
+    The addend case takes the guard and sticky bits from the product's low end under a larger addend; the
+    cancelling case keeps the product's low bits and cancels its upper bits with the addend. Either way the
+    sticky bit alone decides between the tie and rounding up.
+    """
+    low = lead - 23
+    tail = (1 << (low - 1)) | ((1 << (low - 1 - distance)) if distance else 0)
+    for _ in range(100000):
+        high = rng.getrandbits(23) << 1 | 1 << 23
+        target = high << low | tail
+        if case == "addend":
+            zeros = low - 1 - distance
+            za = rng.randint(max(0, zeros - 23), min(23, zeros))
+            zb = zeros - za
+            # odd parts of the two significands, whose product ends in the guard and sticky pattern
+            pattern = (1 << distance) | 1 if distance else 1
+            width = distance + 1
+            ma_odd = rng.getrandbits(23 - za) | 1 << (23 - za) | 1 if za < 23 else 1
+            room = 23 - zb
+            if room < distance:
+                continue
+            mb_odd = pattern * pow(ma_odd, -1, 1 << width) % (1 << width)
+            if room >= width:
+                mb_odd |= rng.getrandbits(room - width) << width | 1 << room
+            if mb_odd >> room != 1:
+                continue
+            ma = ma_odd << za
+            mb = mb_odd << zb
+            product = ma * mb
+            if product % (1 << low) != tail:
+                continue
+            addend = high - (product >> low)
+            if addend <= 0:
+                continue
+            addend_exponent = low
+            addend_sign = 0
+        else:
+            ma = rng.getrandbits(23) | 1 << 23 | 1
+            mb = (target % (1 << 24)) * pow(ma, -1, 1 << 24) % (1 << 24)
+            if mb < 1 << 23:
+                continue
+            product = ma * mb
+            if product < target:
+                continue
+            addend = (product - target) >> 24
+            addend_exponent = 24
+            addend_sign = 1
+            if addend == 0:
+                continue
+        assert product + (-addend if addend_sign else addend) * (1 << addend_exponent) == target
+        scale = rng.randint(-40, 40)
+        ea = rng.randint(-20, 20)
+        eb = scale - ea
+        op = rng.choice(["FMA", "FMS", "FNMA", "FNMS"])
+        negate_product = op in ("FNMA", "FNMS")
+        negate_addend = op in ("FMS", "FNMS")
+        sign = rng.getrandbits(1)
+        sa = rng.getrandbits(1)
+        sb = sign ^ negate_product ^ sa
+        sc = sign ^ negate_addend ^ addend_sign
+        a = encode(sa, ma, ea - 23)
+        b = encode(sb, mb, eb - 23)
+        c = encode(sc, addend, addend_exponent + scale - 46)
+        # rounded up by the sticky bit, else the tie goes to the even significand
+        assert compute(op, a, b, c) == encode(sign, high + (1 if distance else 0), low + scale - 46)
+        return op, a, b, c
+    raise SystemExit(f"no near tie for {case} {lead} {distance}")
+
+
+def near_ties():
+    rng = random.Random(1475)
+    v = []
+    for distance in range(0, 7):
+        for lead in range(48, 71):
+            v.append(near_tie(rng, "addend", lead, distance))
+        for lead in range(max(distance + 25, 26), 47):
+            v.append(near_tie(rng, "cancel", lead, distance))
+    return v
+
+
 def main():
     out = sys.argv[1] if len(sys.argv) > 1 else "tests/cases/fma_vectors.hex"
     lines = ["// generated by tests/cases/gen_fma_vectors.py: operation, a, b, c and expected result on each line"]
     checked = 0
-    for op, a, b, c in directed():
+    for op, a, b, c in directed() + near_ties():
         r = compute(op, a, b, c)
         if op in ("FMUL", "FADD", "FSUB"):
             n = numpy_result(op, a, b)
