@@ -115,7 +115,7 @@ count-pipes: $(foreach pipes,$(COUNT_PIPES),build/count-p$(pipes)/synth.v)
 # continuous integration, in order, to the first failure
 CHECK := build/check
 # function checks
-CHECK_FUNCTION := lock,design,bench,mutants
+CHECK_FUNCTION := lock,design,bench,coverage,mutants
 # layout that the check builds; the routing stages go here once they are in
 CHECK_LAYOUT := place
 CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv
