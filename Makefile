@@ -112,13 +112,79 @@ count-pipes: $(foreach pipes,$(COUNT_PIPES),build/count-p$(pipes)/synth.v)
 	        build/count-p$$pipes/synth_cells.txt; \
 	done
 
+# scan shift through every chain, and no unknown control output after reset, on the flow's last netlist;
+# the routed one once the routing stages are in
+SIM_NETLIST := $(BUILD)/5_place.v
+SCAN := build/scan
+SIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
+SIM_MACROS := sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+include tools/sim.mk
+
+.PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
+
+# lvt and slvt cell models, renamed from the kit's rvt ones
+$(SCAN)/models/made: scripts/sim_models.tcl $(wildcard $(SIM_KIT)/asap7sc7p5t_*_RVT_*.v)
+	@rm -rf $(@D)
+	tclsh scripts/sim_models.tcl $(SIM_KIT) $(@D)
+	@touch $@
+
+# the flow may write its netlist again while a check runs, so the checks read a copy
+$(SCAN)/netlist.v: $(SIM_NETLIST)
+	@mkdir -p $(@D)
+	@cp $< $@.new && mv $@.new $@
+
+# $(call shift_chains,netlist,folder): trace the chains in the netlist, then shift a pattern through them
+define shift_chains
+mkdir -p $(2) && rm -f $(2)/chains.svh; \
+tclsh scripts/scan_trace.tcl $(1) $(2)/chains.svh $(SCAN)/models/*.v $(SIM_MACROS) > $(2)/trace.log 2>&1; traced=$$?; \
+cat $(2)/trace.log; \
+printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) tb/scan/vlane_scan_tb.sv > $(2)/shift.f; \
+$(call simulate_netlist,vlane_scan_tb,$(2)/shift.f,tb/scan $(2),$(2)/shift.log); shifted=$$?; \
+grep -E '^(chain|FAIL|PASS)' $(2)/shift.log; \
+test $$traced -eq 0 && test $$shifted -eq 0 && grep -q '^PASS' $(2)/shift.log
+endef
+
+# $(call run_from_x,netlist,folder): reset from X at the minimum lengths, a little traffic, no control output unknown
+define run_from_x
+mkdir -p $(2); \
+printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) tb/scan/vlane_xprop_tb.sv > $(2)/xprop.f; \
+$(call simulate_netlist,vlane_xprop_tb,$(2)/xprop.f,tb/scan,$(2)/xprop.log); status=$$?; \
+grep -E '^(ID|vote|no |FAIL|PASS)|unknown| is [xz]' $(2)/xprop.log; \
+test $$status -eq 0 && grep -q '^PASS' $(2)/xprop.log
+endef
+
+check-scan: $(SCAN)/models/made $(SCAN)/netlist.v
+	@start=$$(date +%s); $(call shift_chains,$(SCAN)/netlist.v,$(SCAN)/chains); status=$$?; \
+	echo "scan check after $$(( $$(date +%s) - start )) s"; exit $$status
+
+check-scan-bad: $(SCAN)/models/made $(SCAN)/netlist.v
+	@mkdir -p $(SCAN)/swapped
+	@tclsh tests/cases/scan_swap.tcl $(SCAN)/netlist.v $(SCAN)/swapped/netlist.v $(SCAN)/models/*.v $(SIM_MACROS)
+	@if $(call shift_chains,$(SCAN)/swapped/netlist.v,$(SCAN)/swapped); \
+	then echo "the scan check passed swapped chains"; exit 1; \
+	elif grep -q '^FAIL: chain' $(SCAN)/swapped/shift.log; then echo "the scan check failed on the bad case, as it must"; \
+	else echo "the scan check stopped without a verdict"; exit 1; fi
+
+check-xprop: $(SCAN)/models/made $(SCAN)/netlist.v
+	@start=$$(date +%s); $(call run_from_x,$(SCAN)/netlist.v,$(SCAN)/xprop); status=$$?; \
+	echo "four-state reset check after $$(( $$(date +%s) - start )) s"; exit $$status
+
+check-xprop-bad: $(SCAN)/models/made $(SCAN)/netlist.v
+	@mkdir -p $(SCAN)/unreset
+	@tclsh tests/cases/xprop_no_reset.tcl $(SCAN)/netlist.v $(SCAN)/unreset/netlist.v $(SCAN)/models/*.v $(SIM_MACROS)
+	@if $(call run_from_x,$(SCAN)/unreset/netlist.v,$(SCAN)/unreset); \
+	then echo "the four-state check passed a register without reset"; exit 1; \
+	elif grep -q '^FAIL: msk_valid unknown' $(SCAN)/unreset/xprop.log; then echo "the four-state check failed on the bad case, as it must"; \
+	else echo "the four-state check stopped without a verdict"; exit 1; fi
+
 # continuous integration, in order, to the first failure
 CHECK := build/check
 # function checks
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
 # layout that the check builds; the routing stages go here once they are in
 CHECK_LAYOUT := place
-CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv
+CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
+    check-scan check-scan-bad check-xprop check-xprop-bad
 
 check:
 	@passed=0; failed=0; left=""; \
@@ -152,3 +218,18 @@ check-early: $(BUILD)/5_place.def
 	$(call judge_signoff,early)
 
 include flow/stages.mk
+
+# setup slack of the FMA stages and clone groups, and the clock trees, on the final layout
+REPORT_STAGE := 8_final
+.PHONY: stage-slack clock-report
+stage-slack: $(BUILD)/$(REPORT_STAGE).odb
+	@mkdir -p $(BUILD)/logs
+	@env REPORT_INPUT=$< $(call lay_out,scripts/stage_slack.tcl,$(BUILD)/logs/stage_slack.log); status=$$?; \
+	if grep -q '^setup slack at' $(BUILD)/logs/stage_slack.log; then sed -n '/^setup slack at/,$$p' $(BUILD)/logs/stage_slack.log; \
+	else tail -n 5 $(BUILD)/logs/stage_slack.log; fi; exit $$status
+
+clock-report: $(BUILD)/$(REPORT_STAGE).odb
+	@mkdir -p $(BUILD)/logs
+	@env REPORT_INPUT=$< $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report.log); status=$$?; \
+	if grep -q '^clock insertion delay' $(BUILD)/logs/clock_report.log; then sed -n '/^clock insertion delay/,$$p' $(BUILD)/logs/clock_report.log; \
+	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; exit $$status
