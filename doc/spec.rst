@@ -411,26 +411,35 @@ Power grid
    * - M5
      - vertical straps over core and macros, joined to the macros' M4 supply
        pins
-     - 0.12, 2.7
+     - 0.12, 2.688
    * - M6
-     - horizontal straps
+     - horizontal straps below the macro band
      - 0.288, 5.4
    * - M7
-     - short pads of the M6 to M8 via stacks, on unreserved tracks only
+     - short pads of the via stacks, on unreserved tracks only
      -
    * - M8
-     - horizontal straps over the M6 straps
+     - horizontal straps, over the M6 straps below the band
      - 0.288, 5.4
    * - M9
      - vertical straps, the block's supply pins
      - 1.6, 10.8
 
-The M6 to M8 via stacks sit on every thirtieth M7 track that is not reserved,
-with a cut pitch of 0.078 um, and the M8 to M9 vias have a cut pitch of 0.114
-um. The static drop is held within 2% of the supply on VDD and VSS at the
-sign-off workload, with 1.2 mW on each register-file macro and 0.5 mW on the
-stack macro. These macro figures are estimates on an abstract SRAM model, so
-every drop figure that rests on them is an estimate.
+Below the macro band, M6 and M8 are joined by via stacks on every thirtieth
+M7 track that is not reserved, with a cut pitch of 0.078 um. The M6 straps are
+left out over the band (the rows of the register-file macros and the channels
+between them), because wires that cross the macros from slice to slice have
+only M6 there. Each M5 strap in the band meets every M8 strap of its net
+through a stack of two cuts on each of V5, V6 and V7. The M5 pitch is three M7
+tracks times 14, and each strap starts 24 nm short of an unreserved M7 track,
+so that every strap holds a track for its stacks. No stack stands within 1 um
+of a macro's pin strip, where the pins' wires leave on M6. The M8 to M9 vias
+have a cut pitch of 0.114 um.
+
+The static drop is held within 2% of the supply on VDD and VSS at the sign-off
+workload, with 1.2 mW on each register-file macro and 0.5 mW on the stack
+macro. These macro figures are estimates on an abstract SRAM model, so every
+drop figure that rests on them is an estimate.
 
 Budgets
 =======

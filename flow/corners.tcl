@@ -36,6 +36,11 @@ proc flop_arrivals {clock corner} {
     return $arrivals
 }
 
+proc mean_clock_arrival {clock corner} {
+    set arrivals [flop_arrivals $clock $corner]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
 # skew as the timer reports it between any two sinks, clock gates and macros included
 proc clock_skew {clock corner} {
     with_output_to_variable text { report_clock_skew -clock $clock -corner $corner -digits 1 }

@@ -8,6 +8,19 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# The M5 straps stand at a pitch of three M7 tracks, each with its left edge just short of an M7 track that
+# the cluster does not keep, so that every strap can take a via stack up to M8 where the M6 straps are out
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set core_x0 [[$block getCoreArea] xMin]
+foreach x [$m7_grid getGridX] {
+    if {$x < $core_x0 + round($m5_start * $dbu)} continue
+    if {[lsearch -exact [$m7_grid getGridX] $x] % $m7_reserve_every != $m7_reserve_phase} break
+}
+set m5_offset [expr {($x - $core_x0 - round($m5_track_inset * $dbu)) / double($dbu)}]
+puts "power grid: M5 straps from [format %.3f $m5_offset] um, on the M7 track at [format %.3f [expr {$x / double($dbu)}]] um"
+
 # core grid, with the block's supply pins on M9
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
@@ -28,14 +41,134 @@ add_pdn_connect -grid macros -layers {M4 M5}
 
 pdngen
 
-# M6 to M8 stacks on free M7 tracks, never on a reserved one
-set block [ord::get_db_block]
 set tech [ord::get_db_tech]
+set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
 set m7 [$tech findLayer M7]
 set m8 [$tech findLayer M8]
+set via56 [$tech findVia VIA56]
 set via67 [$tech findVia VIA67]
 set via78 [$tech findVia VIA78]
+set m7_tracks [$block findTrackGrid $m7]
+set m7_origin [lindex [$m7_tracks getGridX] 0]
+set m7_pitch [expr {[lindex [$m7_tracks getGridX] 1] - $m7_origin}]
+set m6_tracks [$block findTrackGrid $m6]
+set m6_origin [lindex [$m6_tracks getGridY] 0]
+set m6_pitch [expr {[lindex [$m6_tracks getGridY] 1] - $m6_origin}]
+
+# Over the macro band, wires between slices have only M6 to cross the macros, so its M6 straps are taken
+# out and each M5 strap there meets the M8 strap above it through a stack of two cuts a layer, whose pads
+# take two M6 tracks and one M7 track over a fraction of a micron. A macro draws its current through these
+# stacks alone, and with one cut they left 43 mV of drop at the macros.
+set band_foot [[$block getDieArea] yMax]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $register_file} {
+        set band_foot [expr {min($band_foot, [[$inst getBBox] yMin] - round($macro_halo * $dbu))}]
+    }
+}
+# the strip over a macro's pins, widened by the clearance, gets no stack, since its pads would take the M6
+# tracks on which the pins' wires leave the macro
+set pin_zones {}
+set clearance [expr {round($pin_stack_clearance * $dbu)}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set xs {}
+    foreach term [$inst getITerms] {
+        if {![$term isInputSignal] && ![$term isOutputSignal]} continue
+        set box [$term getBBox]
+        lappend xs [$box xMin] [$box xMax]
+    }
+    set box [$inst getBBox]
+    lappend pin_zones [list [expr {[tcl::mathfunc::min {*}$xs] - $clearance}] [expr {[tcl::mathfunc::max {*}$xs] + $clearance}] \
+        [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+proc in_pin_zone {x y} {
+    foreach zone $::pin_zones {
+        lassign $zone x0 x1 y0 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} { return 1 }
+    }
+    return 0
+}
+
+set doomed {}
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box yMin] < $band_foot} continue
+            if {[$box isVia]} {
+                set via [$box getBlockVia]
+                if {$via eq "NULL" || [$via getTopLayer] ne $m6} continue
+            } elseif {[$box getTechLayer] ne $m6} {
+                continue
+            }
+            lappend doomed $box
+        }
+    }
+}
+foreach box $doomed {
+    odb::dbSBox_destroy $box
+}
+# pads long enough for the layer's minimum area, which the database gives in square database units
+set m6_pad [expr {int(ceil([$m6 getArea] / double([$m6 getWidth]) / 2.0))}]
+set m7_pad [expr {int(ceil([$m7 getArea] / double([$m7 getWidth]) / 2.0))}]
+set m5_margin [expr {round(0.012 * $dbu)}]
+set m8_margin [expr {round(0.020 * $dbu)}]
+set band_stacks 0
+foreach name {VDD VSS} {
+    set net [$block findNet $name]
+    set verticals {}
+    set horizontals {}
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} continue
+            if {[$box getTechLayer] eq $m5} {
+                lappend verticals [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+            }
+            if {[$box getTechLayer] eq $m8 && [$box yMin] >= $band_foot} {
+                lappend horizontals [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]]
+            }
+        }
+    }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set done {}
+    foreach strap $horizontals {
+        lassign $strap y0 y1 sx0 sx1
+        # cuts on M6 tracks one apart about the strap's middle
+        set row [expr {round((($y0 + $y1) / 2.0 - $m6_origin) / $m6_pitch) - 1}]
+        set ys [list [expr {$m6_origin + $row * $m6_pitch}] [expr {$m6_origin + ($row + 2) * $m6_pitch}]]
+        if {[lindex $ys 0] < $y0 + $m8_margin || [lindex $ys 1] > $y1 - $m8_margin} continue
+        set y [lindex $ys 0]
+        foreach column $verticals {
+            lassign $column x0 x1 cy0 cy1
+            if {$y < $cy0 || $y > $cy1 || $x1 < $sx0 || $x0 > $sx1} continue
+            # first M7 track inside the strap that the cluster does not keep
+            set x {}
+            for {set track [expr {int(ceil(($x0 + $m5_margin - $m7_origin) / double($m7_pitch)))}]} \
+                {$m7_origin + $track * $m7_pitch <= $x1 - $m5_margin} {incr track} {
+                if {$track % $m7_reserve_every != $m7_reserve_phase} {
+                    set x [expr {$m7_origin + $track * $m7_pitch}]
+                    break
+                }
+            }
+            if {$x eq "" || [dict exists $done $x,$y] || [in_pin_zone $x $y]} continue
+            dict set done $x,$y 1
+            set cuts $ys
+            foreach cut $cuts {
+                foreach via [list $via56 $via67 $via78] {
+                    odb::dbSBox_create $swire $via $x $cut STRIPE
+                }
+                odb::dbSBox_create $swire $m6 [expr {$x - $m6_pad}] [expr {$cut - [$m6 getWidth] / 2}] \
+                    [expr {$x + $m6_pad}] [expr {$cut + [$m6 getWidth] / 2}] STRIPE
+            }
+            odb::dbSBox_create $swire $m7 [expr {$x - [$m7 getWidth] / 2}] [expr {[lindex $cuts 0] - $m7_pad}] \
+                [expr {$x + [$m7 getWidth] / 2}] [expr {[lindex $cuts end] + $m7_pad}] STRIPE
+            incr band_stacks
+        }
+    }
+}
+puts "power grid: [llength $doomed] M6 shapes out of the macro band, $band_stacks stacks from M5 to M8 there"
+
+# M6 to M8 stacks on free M7 tracks, never on a reserved one
 set pitch [expr {round($stack_cut_pitch * [$block getDbUnitsPerMicron])}]
 set m7_half_width [expr {[$m7 getWidth] / 2}]
 set m7_bar_end 0

@@ -59,24 +59,33 @@ if {$overflow} {
     error "global route left an overflow of $overflow tracks"
 }
 
-# detailed route; a call that does not close is repeated while it removes a tenth of the violations or more
+# detailed route; a call that does not close is repeated with a new seed, since the router rests on a
+# layout that it has already tried, until two calls in a row gain nothing
 set route_time_limit 3000
+set route_calls 6
 set_thread_count $threads
-proc route_once {report} {
+proc route_once {report seed} {
     file delete $report
-    detailed_route -output_drc $report -droute_time_limit $::route_time_limit -verbose 1
+    detailed_route -output_drc $report -droute_time_limit $::route_time_limit -or_seed $seed -verbose 1
     if {![file exists $report]} { return 0 }
     set channel [open $report]
     set count [regexp -all -line {^violation type} [read $channel]]
     close $channel
     return $count
 }
-set violations [route_once $reports/7_route_drc.rpt]
-for {set call 1} {$call < 4 && $violations > 0} {incr call} {
+set violations [route_once $reports/7_route_drc.rpt 0]
+set best $violations
+set idle 0
+for {set call 1} {$call < $route_calls && $violations > 0 && $idle < 2} {incr call} {
     set before $violations
-    set violations [route_once $reports/7_route_drc.rpt]
+    set violations [route_once $reports/7_route_drc.rpt $call]
     puts "detailed route: call $call left $violations violations, from $before"
-    if {$violations > 0.9 * $before} break
+    if {$violations < $best} {
+        set best $violations
+        set idle 0
+    } else {
+        incr idle
+    }
 }
 
 # the database goes out before extraction, which drops the router's patches

@@ -40,6 +40,8 @@ set west_strip 22.0
 set macro_pin_pitch 0.048
 set macro_halo 1.08
 set min_row_width 14.0
+# inward from a macro's pin edge, where M5 is kept off
+set pin_via_keepout {0.014 0.058}
 set tap_distance 25
 
 # floorplan: pins
@@ -58,8 +60,9 @@ set m7_reserve_phase 0
 set rail_width 0.018
 set m5_width 0.12
 set m5_spacing 0.072
-set m5_pitch 2.7
-set m5_offset 0.300
+set m5_pitch 2.688
+set m5_start 0.300
+set m5_track_inset 0.024
 set m6_width 0.288
 set m6_spacing 0.096
 set m6_pitch 5.4
@@ -69,6 +72,8 @@ set m9_spacing 1.2
 set m9_pitch 10.8
 set m9_offset 2.0
 set stack_every_tracks 30
+# distance from a macro's pin strip within which the band's stacks stay out
+set pin_stack_clearance 1.0
 set stack_cut_pitch 0.078
 set m89_cut_pitch 0.114
 # the platform leaves M8 and M9 without resistance; values of the extraction rules
@@ -97,3 +102,4 @@ set place_pad 1
 # buffers and inverters that repair adds stay off SLVT, which is kept for the logic on late paths
 set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
 set slow_corner SS
+
