@@ -71,10 +71,11 @@ proc arrival_of {term} {
 
 # each held pin hangs on whichever of the tree nets driven nearest to it, or above the nearest, brings its
 # macros closest to the registers' mean arrival. A macro's clock pin gets a buffer of its own for its 25 fF;
-# a write gate moves between its two macros' pins and takes a size that drives them directly, since a buffer
-# behind it would leave the macros a stage late
+# a write gate moves between its two macros' pins and takes the largest plain size, which drives them
+# directly, since a buffer behind it would leave the macros a stage late (the DC kind needs 40 ps more setup
+# at SE, which scan_en cannot give it)
 set macro_buffer BUFx12f_ASAP7_75t_L
-set write_gate ICGx8DC_ASAP7_75t_L
+set write_gate ICGx5_ASAP7_75t_L
 set candidates 8
 set ::clock_tree_built 1
 set_propagated_clock [all_clocks]

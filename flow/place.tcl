@@ -9,9 +9,10 @@ set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# The macros' read and write enables take scan_en from a branch of their own, because through the tree
-# it reaches them too late for their setup. The gates that take scan_en or its complement, within a few
-# gates of an enable pin, are moved to the branch of the same polarity; their logic is unchanged.
+# The macros' read and write enables and the clock gates' SE pins take scan_en from a branch of their own,
+# because through the tree it reaches them too late for their setup (a clock gate sits early on the clock
+# tree). The gates that take scan_en or its complement, within a few gates of an enable pin, are moved to the
+# branch of the same polarity; their logic is unchanged.
 set scan_en_port [[$block findBTerm scan_en] getNet]
 set polarity [dict create $scan_en_port 1]
 set queue [list $scan_en_port]
@@ -48,6 +49,13 @@ foreach inst [$block getInsts] {
                 }
             }
         }
+    }
+}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set term [$inst findITerm SE]
+    if {[dict exists $polarity [$term getNet]]} {
+        dict set rewired $term [dict get $polarity [$term getNet]]
     }
 }
 set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
@@ -87,7 +95,7 @@ while {$dead} {
         incr removed
     }
 }
-puts "place: [dict size $rewired] gate inputs of macro enables on their own scan_en branch, $removed cells removed"
+puts "place: [dict size $rewired] gate inputs of macro enables and clock gates on their own scan_en branch, $removed cells removed"
 
 # a buffer on every port that switches
 buffer_ports -inputs -outputs

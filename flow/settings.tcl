@@ -99,7 +99,8 @@ set scan_en_macro_inverter INVx8_ASAP7_75t_L
 set macro_enable_depth 3
 set macro_enable_inset 2.0
 set place_pad 1
-# buffers and inverters that repair adds stay off SLVT, which is kept for the logic on late paths
-set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL}
+# buffers and inverters that repair adds stay off SLVT, which is kept for the logic on late paths; clock gates
+# of the DC kind need about 35 ps more setup at SE and ENA than the plain ones
+set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 set slow_corner SS
 
