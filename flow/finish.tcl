@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/corners.tcl
-read_db $build/7_route.odb
+read_db $build/7_eco.odb
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl

@@ -104,3 +104,6 @@ set place_pad 1
 set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 set slow_corner SS
 
+# eco on the routed layout: setup is repaired to zero on the flow's own extraction, which read the worst
+# path 18 ps worse than sign-off in the first whole run
+set eco_setup_margin 0

@@ -9,15 +9,17 @@ GDS_CELLS := $(foreach flavour,$(GDS_FLAVOURS),$(PLATFORM_DIR)/gds/asap7sc7p5t_2
 # the register files have no layout and stay black boxes
 GDS_EMPTY := fakeregfile_*
 
-.PHONY: cts route final gds
+.PHONY: cts route eco final gds
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
+eco: $(BUILD)/7_eco.odb
 final: $(BUILD)/8_final.odb
 gds: $(BUILD)/final.gds
 
 $(SUMS)/6_cts.sum: $(BUILD)/5_place.odb flow/cts.tcl $(STAGE_COMMON)
 $(SUMS)/7_route.sum: $(BUILD)/6_cts.odb flow/route.tcl $(STAGE_COMMON)
-$(SUMS)/8_final.sum: $(BUILD)/7_route.odb flow/finish.tcl $(STAGE_COMMON)
+$(SUMS)/7_eco.sum: $(BUILD)/7_route.odb flow/eco.tcl $(STAGE_COMMON)
+$(SUMS)/8_final.sum: $(BUILD)/7_eco.odb flow/finish.tcl $(STAGE_COMMON)
 $(SUMS)/final_gds.sum: $(BUILD)/final.def scripts/gds.py tools/route.mk flow/stages.mk
 
 $(BUILD)/6_cts.odb: $(SUMS)/6_cts.sum
@@ -25,6 +27,10 @@ $(BUILD)/6_cts.odb: $(SUMS)/6_cts.sum
 
 $(BUILD)/7_route.odb: $(SUMS)/7_route.sum
 	$(call lay_out,flow/route.tcl,$(BUILD)/logs/7_route.log)
+
+# the last violations are mended on the routed database
+$(BUILD)/7_eco.odb: $(SUMS)/7_eco.sum
+	$(call lay_out,flow/eco.tcl,$(BUILD)/logs/7_eco.log)
 
 $(BUILD)/8_final.odb: $(SUMS)/8_final.sum
 	$(call lay_out,flow/finish.tcl,$(BUILD)/logs/8_final.log)

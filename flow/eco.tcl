@@ -1,0 +1,83 @@
+source flow/settings.tcl
+source flow/corners.tcl
+read_db $build/7_route.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use
+set_dont_use $repair_dont_use
+set block [ord::get_db_block]
+
+# extracted timing of the routed layout, each corner read on its own
+proc extract_and_read {spef} {
+    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
+    write_spef $spef
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+}
+extract_and_read $build/7_eco_before.spef
+proc worst {} {
+    list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]
+}
+lassign [worst] setup hold_fast hold_slow
+puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup $hold_fast $hold_slow]
+report_stage 7_eco_before
+
+# A round only where the routed layout misses: repair on the extracted parasitics, then only the nets whose
+# cells changed, moved or are new lose their wires and are routed again. Cells that repair leaves alone are
+# locked through legalization, so that the rest of the routing stays as it is.
+set changed 0
+set violations 0
+if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0} {
+    set before {}
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin
+    set locked {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+                && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked { $inst setPlacementStatus PLACED }
+
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+        if {[dict exists $before $name] && [dict get $before $name] eq $now} continue
+        incr changed
+        foreach term [$inst getITerms] {
+            set net [$term getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
+        }
+    }
+    dict for {net unused} $touched {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+    }
+    puts "eco: $changed cells changed, moved or added, [dict size $touched] nets routed again"
+    global_route -end_incremental
+    set_thread_count $threads
+    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_time_limit 3000 -verbose 1
+    if {[file exists $reports/7_eco_drc.rpt]} {
+        set channel [open $reports/7_eco_drc.rpt]
+        set violations [regexp -all -line {^violation type} [read $channel]]
+        close $channel
+    }
+    check_placement
+}
+
+write_db $build/7_eco.odb
+write_def $build/7_eco.def
+extract_and_read $build/7_eco.spef
+lassign [worst] setup hold_fast hold_slow
+puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup $hold_fast $hold_slow]
+report_stage 7_eco [list eco_cells $changed router_violations $violations]
