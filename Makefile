@@ -52,18 +52,21 @@ $(BUILD)/5_place.odb: $(SUMS)/5_place.sum
 $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# layout picture of the last placed stage
+# layout picture of the routed block
+PICTURE_STAGE := final
 picture: $(BUILD)/$(TOP).png
-$(BUILD)/$(TOP).png: $(BUILD)/5_place.def scripts/picture.tcl
-	$(call draw,scripts/picture.tcl,$(BUILD)/logs/picture.log)
+$(BUILD)/$(TOP).png: $(BUILD)/$(PICTURE_STAGE).def scripts/picture.tcl
+	env PICTURE_STAGE=$(PICTURE_STAGE) $(call draw,scripts/picture.tcl,$(BUILD)/logs/picture.log)
 
-# floorplan targets on the placed design, and the same check on a known bad case
-check-floorplan: $(BUILD)/5_place.odb
-	@$(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log); status=$$?; \
+# floorplan targets, taps, the M7 reservation and the scan chains on the final layout, and the same check on a
+# known bad case
+FLOORPLAN_STAGE := 8_final
+check-floorplan: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	@env CHECK_STAGE=$(FLOORPLAN_STAGE) $(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan.log); status=$$?; \
 	grep -E '^(FAIL|PASS)' $(BUILD)/logs/check_floorplan.log; exit $$status
 
-check-floorplan-bad: $(BUILD)/5_place.odb
-	@if env CHECK_CASE=tests/cases/floorplan_bad.tcl $(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan_bad.log); \
+check-floorplan-bad: $(BUILD)/$(FLOORPLAN_STAGE).odb
+	@if env CHECK_STAGE=$(FLOORPLAN_STAGE) CHECK_CASE=tests/cases/floorplan_bad.tcl $(call lay_out,scripts/check_floorplan.tcl,$(BUILD)/logs/check_floorplan_bad.log); \
 	then echo "the check passed a bad floorplan"; exit 1; \
 	else grep '^FAIL' $(BUILD)/logs/check_floorplan_bad.log; echo "the check failed on the bad case, as it must"; fi
 
@@ -71,13 +74,13 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # netlists of layout stages, without taps, fill and decaps
-NETLIST_STAGES := 5_place
+NETLIST_STAGES := 5_place 8_final
 $(foreach stage,$(NETLIST_STAGES),$(eval $(SUMS)/$(stage)_netlist.sum: $(BUILD)/$(stage).odb scripts/netlist.tcl $(FLOW_COMMON)))
 $(NETLIST_STAGES:%=$(BUILD)/%.v): $(BUILD)/%.v: $(SUMS)/%_netlist.sum
 	env NETLIST_STAGE=$* $(call lay_out,scripts/netlist.tcl,$(BUILD)/logs/$*_netlist.log)
 
-# equivalence of the last netlist of the flow with the rtl; the routed one once the routing stages are in
-EQUIV_NETLIST := $(BUILD)/5_place.v
+# equivalence of the routed netlist with the rtl
+EQUIV_NETLIST := $(BUILD)/8_final.v
 include tools/equiv.mk
 
 .PHONY: check check-function check-early check-vt check-vt-bad equiv count-pipes
@@ -85,7 +88,7 @@ equiv: $(EQUIV)/equivalent
 	@cat $<
 
 # slvt share of the standard cells, and the same check on a known bad case
-VT_STAGE := 5_place
+VT_STAGE := 8_final
 check-vt: $(BUILD)/$(VT_STAGE).odb
 	@env VT_INPUT=$< $(call lay_out,scripts/vt_share.tcl,$(BUILD)/logs/vt_share.log); status=$$?; \
 	grep -E '^(PASS|FAIL)' $(BUILD)/logs/vt_share.log; exit $$status
@@ -112,9 +115,8 @@ count-pipes: $(foreach pipes,$(COUNT_PIPES),build/count-p$(pipes)/synth.v)
 	        build/count-p$$pipes/synth_cells.txt; \
 	done
 
-# scan shift through every chain, and no unknown control output after reset, on the flow's last netlist;
-# the routed one once the routing stages are in
-SIM_NETLIST := $(BUILD)/5_place.v
+# scan shift through every chain, and no unknown control output after reset, on the routed netlist
+SIM_NETLIST := $(BUILD)/8_final.v
 SCAN := build/scan
 SIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
 SIM_MACROS := sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
@@ -181,23 +183,28 @@ check-xprop-bad: $(SCAN)/models/made $(SCAN)/netlist.v
 CHECK := build/check
 # function checks
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
-# layout that the check builds; the routing stages go here once they are in
-CHECK_LAYOUT := place
+# layout that the check builds, to the merged GDS
+CHECK_LAYOUT := gds
 CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
     check-scan check-scan-bad check-xprop check-xprop-bad
 
+# $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1
+define run_steps
+@passed=0; failed=0; left=""; \
+for step in $(2); do \
+    if [ $$failed -gt 0 ] && [ $(3) -eq 1 ]; then left="$$left $$step"; continue; fi; \
+    start=$$(date +%s); echo "$(1): $$step"; \
+    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
+    else failed=$$((failed + 1)); result=failed; fi; \
+    echo "$(1): $$step $$result after $$(( $$(date +%s) - start )) s"; \
+done; \
+if [ -n "$$left" ]; then echo "$(1): not run after the failure:$$left"; fi; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
 check:
-	@passed=0; failed=0; left=""; \
-	for step in $(CHECK_STEPS); do \
-	    if [ $$failed -gt 0 ]; then left="$$left $$step"; continue; fi; \
-	    start=$$(date +%s); echo "check: $$step"; \
-	    if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); result=passed; \
-	    else failed=$$((failed + 1)); result=failed; fi; \
-	    echo "check: $$step $$result after $$(( $$(date +%s) - start )) s"; \
-	done; \
-	if [ -n "$$left" ]; then echo "check: not run after the failure:$$left"; fi; \
-	echo "check: $$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	$(call run_steps,check,$(CHECK_STEPS),1)
 
 # a sign-off run passes on exit 0 with PASS, PARTIAL for a part, or OPEN for the pending list alone
 define judge_signoff
@@ -233,3 +240,23 @@ clock-report: $(BUILD)/$(REPORT_STAGE).odb
 	@env REPORT_INPUT=$< $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report.log); status=$$?; \
 	if grep -q '^clock insertion delay' $(BUILD)/logs/clock_report.log; then sed -n '/^clock insertion delay/,$$p' $(BUILD)/logs/clock_report.log; \
 	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; exit $$status
+
+# The whole sign-off of the final layout in both modes and at every corner, then the project's own checks on
+# the same layout. Every own step runs, whatever the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_OWN := check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
+    check-scan check-scan-bad check-xprop check-xprop-bad
+.PHONY: signoff signoff-run signoff-own
+signoff:
+	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory signoff-own || status=1; exit $$status
+
+signoff-run: gds picture
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@{ signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	    echo $$? > $(SIGNOFF_OUT).status; } 2>&1 | tee $(SIGNOFF_OUT).log
+	@verdict=$$(tail -n 1 $(SIGNOFF_OUT).log); status=$$(cat $(SIGNOFF_OUT).status); \
+	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 ;; *) false ;; esac
+
+signoff-own: gds
+	$(call run_steps,signoff,$(SIGNOFF_OWN),0)

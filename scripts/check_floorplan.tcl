@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
             set stack $inst
         }
     }
-    set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}]
+    if {![$master isFiller]} { set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight]}] }
 }
 check {[dict size $columns] == 8 && [llength $macros] == 17 && $stack ne ""} \
     "17 macros: 16 $register_file in 8 banks and one $stack_memory"
@@ -150,12 +150,15 @@ check {$top_signal_layer eq "M7" && [regexp {^M([1-7])-M7$} $signal_layers]} \
 check {[$block getMaxRoutingLayer] == 7 && [$block getMinRoutingLayer] >= 1} \
     "the database routes signals on levels [$block getMinRoutingLayer] to [$block getMaxRoutingLayer]"
 set high_wires 0
+set walker [odb::dbWireShapeItr]
+set segment [odb::dbShape]
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7} { incr high_wires; break }
+    $walker begin $wire
+    while {[$walker next $segment]} {
+        if {![$segment isVia] && [[$segment getTechLayer] getRoutingLevel] > 7} { incr high_wires; break }
     }
 }
 check {$high_wires == 0} "no signal net is routed above M7 ($high_wires are)"
@@ -201,8 +204,17 @@ foreach net [$block getNets] {
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {[$shape getTechLayer] eq $m7 && [on_reserved [$shape xMin] [$shape xMax]]} { incr metal }
+    $walker begin $wire
+    while {[$walker next $segment]} {
+        # a via counts with its whole outline when either of its metals is M7
+        if {[$segment isVia]} {
+            set via [$segment getTechVia]
+            if {$via eq "NULL"} { set via [$segment getVia] }
+            if {$via eq "NULL" || ([$via getTopLayer] ne $m7 && [$via getBottomLayer] ne $m7)} continue
+        } elseif {[$segment getTechLayer] ne $m7} {
+            continue
+        }
+        if {[on_reserved [$segment xMin] [$segment xMax]]} { incr metal }
     }
 }
 check {$metal == 0} "no block metal on a reserved M7 track ($metal shapes)"
