@@ -290,7 +290,10 @@ passes each request to the control registers in registers that hold it for a
 whole ``axi_clk`` period, and takes the answer back the same way.
 
 Clock gates on bank writes and pipe stages are ``ICGx1_ASAP7_75t_L`` cells
-behind ``vl_clock_gate``, with their test enable on ``scan_en``.
+behind ``vl_clock_gate``, with their test enable on ``scan_en``. The layout may
+size them up to ``ICGx5`` but never to the DC kind, whose setup at SE and ENA
+is about 90 ps against 50 for the plain cells. A bank's write gate drives the
+clock pins of its two macros directly.
 
 Resets
 ======
@@ -320,6 +323,13 @@ location. No chain ends on a synchronizer's first stage. In the ``shift`` mode
 both clocks run at 5 ns from the tester with ``scan_en`` high. Every clock gate
 passes the clock while ``scan_en`` is high, and the macros' enables are held
 off.
+
+``scan_en`` is timed in ``func`` like the other west inputs, 270 ps after the
+flops' mean clock arrival. The scan flops take it through a buffer tree built
+by location. The clock gates' SE pins and the gates in front of the macro
+enables take it from a branch of their own that starts beside the port,
+because a clock gate sits about 85 ps early on the clock tree and could not
+meet its setup behind the flops' tree.
 
 Floorplan
 =========
@@ -432,8 +442,12 @@ between them), because wires that cross the macros from slice to slice have
 only M6 there. Each M5 strap in the band meets every M8 strap of its net
 through a stack of two cuts on each of V5, V6 and V7. The M5 pitch is three M7
 tracks times 14, and each strap starts 24 nm short of an unreserved M7 track,
-so that every strap holds a track for its stacks. No stack stands within 1 um
-of a macro's pin strip, where the pins' wires leave on M6. The M8 to M9 vias
+so that every strap holds a track for its stacks. Each macro carries three
+more M5 straps of its own height between each pair of the core's, 0.768,
+1.344 and 1.92 um from it, joined to its M4 supply pins, so that the macro's
+current reaches a stack within a short run of M5. No stack stands within 1 um
+of a macro's pin strip, where the pins' wires leave on M6, nor within 0.5 um
+of an M8 strap's end. The M8 to M9 vias
 have a cut pitch of 0.114 um.
 
 The static drop is held within 2% of the supply on VDD and VSS at the sign-off

@@ -90,6 +90,60 @@ proc in_pin_zone {x y} {
     return 0
 }
 
+# Over each macro, more M5 straps of the macro's height stand between the core's, each on the same class of
+# M7 track and joined to the macro's M4 pins as the core's are, since the macros draw their current through
+# the band's stacks alone
+set m4 [$tech findLayer M4]
+set pitch [expr {round($m5_pitch * $dbu)}]
+set strap_width [expr {round($m5_width * $dbu)}]
+set edge_margin [expr {round(0.1 * $dbu)}]
+set midway_straps 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach name {VDD VSS} {
+        set net [$block findNet $name]
+        set rows {}
+        set pin_via ""
+        foreach swire [$net getSWires] {
+            foreach shape [$swire getWires] {
+                set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+                if {$x < [$box xMin] || $x > [$box xMax] || [$shape yMax] < [$box yMin] || [$shape yMin] > [$box yMax]} {
+                    continue
+                }
+                set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+                if {[$shape isVia]} {
+                    set via [$shape getBlockVia]
+                    if {$via ne "NULL" && [$via getBottomLayer] eq $m4} {
+                        dict set rows $y 1
+                        set pin_via $via
+                    }
+                }
+            }
+        }
+        if {$pin_via eq ""} continue
+        set swire [odb::dbSWire_create $net ROUTED]
+        # the core's straps of the net, VDD first and VSS beside it
+        set core_first [expr {$core_x0 + round($m5_offset * $dbu)}]
+        if {$name eq "VSS"} { incr core_first [expr {round(($m5_width + $m5_spacing) * $dbu)}] }
+        foreach step $macro_strap_steps {
+            set first [expr {$core_first + round($step * $dbu)}]
+            set x0 [expr {$first + (([$box xMin] - $first) / $pitch) * $pitch - $pitch}]
+            for {} {$x0 < [$box xMax]} {incr x0 $pitch} {
+                set centre [expr {$x0 + $strap_width / 2}]
+                if {$x0 < [$box xMin] + $edge_margin || $x0 + $strap_width > [$box xMax] - $edge_margin} continue
+                if {[in_pin_zone $centre [expr {([$box yMin] + [$box yMax]) / 2}]]} continue
+                odb::dbSBox_create $swire $m5 $x0 [$box yMin] [expr {$x0 + $strap_width}] [$box yMax] STRIPE
+                foreach y [dict keys $rows] {
+                    odb::dbSBox_create $swire $pin_via $centre $y STRIPE
+                }
+                incr midway_straps
+            }
+        }
+    }
+}
+puts "power grid: $midway_straps M5 straps over the macros between the core's"
+
 set doomed {}
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
@@ -113,6 +167,8 @@ set m6_pad [expr {int(ceil([$m6 getArea] / double([$m6 getWidth]) / 2.0))}]
 set m7_pad [expr {int(ceil([$m7 getArea] / double([$m7 getWidth]) / 2.0))}]
 set m5_margin [expr {round(0.012 * $dbu)}]
 set m8_margin [expr {round(0.020 * $dbu)}]
+# stacks keep clear of an M8 strap's end, where their pads would leave a step too short for the layer
+set m8_end [expr {round(0.5 * $dbu)}]
 set band_stacks 0
 foreach name {VDD VSS} {
     set net [$block findNet $name]
@@ -140,7 +196,7 @@ foreach name {VDD VSS} {
         set y [lindex $ys 0]
         foreach column $verticals {
             lassign $column x0 x1 cy0 cy1
-            if {$y < $cy0 || $y > $cy1 || $x1 < $sx0 || $x0 > $sx1} continue
+            if {$y < $cy0 || $y > $cy1 || $x1 < $sx0 + $m8_end || $x0 > $sx1 - $m8_end} continue
             # first M7 track inside the strap that the cluster does not keep
             set x {}
             for {set track [expr {int(ceil(($x0 + $m5_margin - $m7_origin) / double($m7_pitch)))}]} \

@@ -61,7 +61,7 @@ foreach inst [$block getInsts] {
 set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
 foreach {sense cell} [list 1 $scan_en_macro_buffer 0 $scan_en_macro_inverter] {
     dict set branch $sense [odb::dbNet_create $block scan_en_macro_$sense]
-    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_en_macro_$sense]
+    set driver [odb::dbInst_create $block [[ord::get_db] findMaster $cell] scan_en_branch_$sense]
     [$driver findITerm A] connect $scan_en_port
     [$driver findITerm Y] connect [dict get $branch $sense]
     $driver setLocation [expr {[$port_box xMax] + round($macro_enable_inset * $dbu)}] [$port_box yMin]

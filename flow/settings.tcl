@@ -72,6 +72,8 @@ set m9_spacing 1.2
 set m9_pitch 10.8
 set m9_offset 2.0
 set stack_every_tracks 30
+# M5 straps over the macros, from each core strap, in steps of three M7 tracks
+set macro_strap_steps {0.768 1.344 1.920}
 # distance from a macro's pin strip within which the band's stacks stay out
 set pin_stack_clearance 1.0
 set stack_cut_pitch 0.078
