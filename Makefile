@@ -225,6 +225,7 @@ check-early: $(BUILD)/5_place.def
 	$(call judge_signoff,early)
 
 include flow/stages.mk
+include flow/views.mk
 
 # setup slack of the FMA stages and clone groups, and the clock trees, on the final layout
 REPORT_STAGE := 8_final
@@ -245,7 +246,7 @@ clock-report: $(BUILD)/$(REPORT_STAGE).odb
 # the same layout. Every own step runs, whatever the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_OWN := check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
-    check-scan check-scan-bad check-xprop check-xprop-bad
+    check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff
 .PHONY: signoff signoff-run signoff-own
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
