@@ -20,21 +20,28 @@ extract_and_read $build/7_eco_before.spef
 proc worst {} {
     list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]
 }
+proc electrical_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+    regexp -all {VIOLATED} $text
+}
 lassign [worst] setup hold_fast hold_slow
-puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup $hold_fast $hold_slow]
+set electrical [electrical_misses]
+puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew or load misses" \
+    $setup $hold_fast $hold_slow $electrical]
 report_stage 7_eco_before
 
-# A round only where the routed layout misses: repair on the extracted parasitics, then only the nets whose
-# cells changed, moved or are new lose their wires and are routed again. Cells that repair leaves alone are
-# locked through legalization, so that the rest of the routing stays as it is.
+# A round only where the routed layout misses: slew, load and timing are repaired on the extracted
+# parasitics, then only the nets whose cells changed, moved or are new lose their wires and are routed again.
+# Cells that repair leaves alone are locked through legalization, so that the rest of the routing stays.
 set changed 0
 set violations 0
-if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0} {
+if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     global_route -start_incremental
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin
     set locked {}
     foreach inst [$block getInsts] {
@@ -79,5 +86,6 @@ write_db $build/7_eco.odb
 write_def $build/7_eco.def
 extract_and_read $build/7_eco.spef
 lassign [worst] setup hold_fast hold_slow
-puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS" $setup $hold_fast $hold_slow]
+puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew or load misses" \
+    $setup $hold_fast $hold_slow [electrical_misses]]
 report_stage 7_eco [list eco_cells $changed router_violations $violations]

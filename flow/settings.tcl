@@ -109,3 +109,6 @@ set slow_corner SS
 # eco on the routed layout: setup is repaired to zero on the flow's own extraction, which read the worst
 # path 18 ps worse than sign-off in the first whole run
 set eco_setup_margin 0
+# slew and load are repaired 10% inside their limits, since the nets routed again after repair come out
+# longer than their estimate
+set eco_slew_margin 10
