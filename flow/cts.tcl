@@ -40,7 +40,9 @@ puts "clock tree: [dict size $held] macro and write-gate clock pins held out"
 # tree
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root BUFx24_ASAP7_75t_L
-set max_skew 30
+# a skew target of 30 ps left registers 56 ps after the flops' mean arrival, past sign-off's 34 ps for
+# registers on port paths, which with scan_en are all of them; at 10 ps the spread closed to 28 ps
+set max_skew 10
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $max_skew -no_inverters -no_gate_clones
 set tree_cells [concat $clock_buffers $clock_root]
 
