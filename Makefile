@@ -58,6 +58,11 @@ picture: $(BUILD)/$(TOP).png
 $(BUILD)/$(TOP).png: $(BUILD)/$(PICTURE_STAGE).def scripts/picture.tcl
 	env PICTURE_STAGE=$(PICTURE_STAGE) $(call draw,scripts/picture.tcl,$(BUILD)/logs/picture.log)
 
+# the README's copy, 640 pixels wide in 64 colours
+.PHONY: doc-picture
+doc-picture: $(BUILD)/$(TOP).png
+	convert $< -resize 640x -colors 64 -strip doc/$(TOP).png
+
 # floorplan targets, taps, the M7 reservation and the scan chains on the final layout, and the same check on a
 # known bad case
 FLOORPLAN_STAGE := 8_final

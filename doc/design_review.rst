@@ -4,7 +4,8 @@ vlane design review
 
 The plan was reviewed against the requirements before design work, from three
 sides: ordinary operation (O), limits, errors and mode changes (E), and budgets
-(B). A second reading of the plan added the cases marked R. Each row gives the
+(B). A second reading of the plan added the cases marked R, and the first
+whole sign-off of the routed block the cases marked L. Each row gives the
 failing case, its severity, the change that answers it (or why there is none),
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -150,3 +151,39 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Ready registers are cleared from the raw reset and rise only after the
        last stage has released.
      - bench run ``test=reset``
+   * - L1
+     - ``scan_en`` reaches the clock gates' SE pins 20 to 40 ps after their
+       setup in ``func``: a clock gate sits about 85 ps early on the clock tree,
+       and repair had sized most gates to the DC kind, whose SE setup is about
+       90 ps.
+     - serious
+     - The clock gates take ``scan_en`` from the branch of the macro enables,
+       the DC kind is barred, and the bank write gates are ``ICGx5``.
+     - sign-off slack, full pass 2 (runs, First full pass)
+   * - L2
+     - The macros draw their current only through the via stacks of the macro
+       band, which stood on a third of the M5 straps with one cut, and the
+       static drop reached 6.1% at the macros.
+     - serious
+     - Every M5 strap takes a stack of two cuts at each M8 strap, and more M5
+       straps stand over each macro.
+     - sign-off ir, full passes 2 and 3
+   * - L3
+     - Paths between ``clk`` and ``axi_clk`` were read as 411 unlisted clock
+       domain crossings.
+     - moderate
+     - The sign-off configuration declares the two clocks related, as the
+       specification makes them (Clocks).
+     - sign-off crossings, full pass 2
+   * - L4
+     - Bits 31 to 25 of ``iss_data`` reach no cell.
+     - minor
+     - They are reserved (interface, Issue format) and listed as unread inputs
+       with that reason.
+     - sign-off structure, full pass 2
+   * - L5
+     - Via-stack pads on M6 beside bank 3's pin strip took the tracks of the
+       pins' wires, and detailed routing stopped at 4 to 184 violations.
+     - moderate
+     - No stack stands within 1 um of a macro's pin strip.
+     - router violations and sign-off routing, full pass 2

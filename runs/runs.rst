@@ -2,10 +2,13 @@
 Runs
 ====
 
-Each row is one run of the flow at full size at the slow corner. Slacks are in
-ps, WNS and TNS for setup at SS, hold at FF from the clock tree on (at SS with
-ideal clocks before it). Area is the standard-cell area. A record in this folder
-gives the cause and fix of each run that decided something.
+Each row is one run of the flow at full size. Slacks are the flow's own, in
+ps: WNS and TNS for setup at SS, hold at FF from the clock tree on (at SS with
+ideal clocks before it), after the last stage reached. DRC is the router's
+violation count. Cells are placed standard cells and area their area in um2,
+taps and fill left out. A record in this folder gives the cause and fix of
+each run that decided something; the sign-off figures of the full passes are
+in the record First full pass.
 
 .. list-table::
    :header-rows: 1
@@ -18,6 +21,7 @@ gives the cause and fix of each run that decided something.
      - overflow
      - DRC
      - cells
+     - area
      - record
    * - count p2, p4
      - synthesis
@@ -27,6 +31,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 55,533, 79,970
+     -
      - trial synthesis
    * - place 0
      - placement
@@ -36,6 +41,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 84,576
+     -
      - trial placement
    * - place 1, ``repair_timing``
      - placement
@@ -45,6 +51,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 84,527
+     -
      - trial placement
    * - place 3, scan_en branches
      - placement
@@ -54,6 +61,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 84,773
+     -
      - trial placement
    * - place 8, RTL fixes
      - placement
@@ -63,6 +71,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 87,083
+     -
      - trial placement
    * - place 11
      - placement
@@ -72,6 +81,7 @@ gives the cause and fix of each run that decided something.
      -
      -
      - 87,055
+     -
      - trial placement
    * - route 1
      - detailed route
@@ -81,4 +91,115 @@ gives the cause and fix of each run that decided something.
      - 0
      - 1,529
      - 93,028
+     -
      - first route
+   * - route 2, grid out of the macro band
+     - detailed route
+     - −19.6
+     - −114.7
+     - +4.7
+     - 0
+     - 0
+     - 93,805
+     - 14,529
+     - first full pass
+   * - full pass 1
+     - GDS, sign-off
+     - −23.1
+     - −23.1
+     - +6.2
+     - 0
+     - 0
+     - 93,194
+     - 14,517
+     - first full pass
+   * - exp1, hand-built enable branch
+     - clock tree
+     - −73.1
+     - −2,423
+     - +6.0
+     -
+     -
+     -
+     -
+     - first full pass
+   * - exp2, plain clock gates, old grid
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 184
+     -
+     -
+     - first full pass
+   * - exp3, stacks on every strap
+     - detailed route
+     - −33.5
+     - −389.6
+     - +4.4
+     - 0
+     - 4
+     - 93,438
+     -
+     - first full pass
+   * - full pass 2, pin-strip clearance
+     - GDS, sign-off
+     - +4.3
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 93,701
+     - 14,469
+     - first full pass
+   * - exp5, one more M5 strap a macro
+     - GDS, drop only
+     - +0.4
+     - 0
+     - +2.5
+     - 0
+     - 0
+     - 93,054
+     - 14,438
+     - first full pass
+   * - exp6, three more M5 straps
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - 15
+     -
+     -
+     - first full pass
+   * - exp7, straps mended
+     - GDS, drop only
+     - +7.9
+     - 0
+     - +8.9
+     - 0
+     - 52
+     - 94,692
+     - 14,543
+     - first full pass
+   * - full pass 3, M8 ends clear
+     - GDS, sign-off
+     - +5.8
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 95,084
+     - 14,592
+     - first full pass
+   * - full pass 4, 10 ps skew target
+     - GDS, sign-off
+     - +3.3
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 95,633
+     - 14,646
+     - first full pass

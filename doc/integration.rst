@@ -1,0 +1,141 @@
+====================
+vlane integration
+====================
+
+``vlane`` is delivered as one hardened block that the cluster places eight
+times, 128 times in the chip. This document gives what the cluster needs to
+place, power, clock, route and time it. The ports and their behaviour are in
+the interface document (vlane interface), and the design behind them in the
+specification (vlane specification).
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the committed sources into
+``build/vlane/handoff`` with a ``SHA256SUMS`` file. ``make signoff`` builds the
+same views and checks them. The figures below are from the release run
+(runs, First full pass, full pass 4).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - content
+   * - layout
+     - ``vlane.gds``
+     - merged GDS, the register-file macros as empty cells of their LEF
+       outline
+   * - abstract
+     - ``vlane.lef``
+     - 214.272 x 134.730 um; 682 signal pins on M4 (west) and M5 (south);
+       VDD and VSS on M9; M1 to M8 covered, with a window at each pin and the
+       reserved M7 tracks open
+   * - slow timing model
+     - ``vlane_slow.lib``
+     - SS, 0.63 V, 100 C
+   * - typical timing model
+     - ``vlane_typical.lib``
+     - TT, 0.70 V, 25 C
+   * - fast timing model
+     - ``vlane_fast.lib``
+     - FF, 0.77 V, 0 C
+   * - netlist
+     - ``vlane.v``
+     - the routed netlist without tap and filler cells
+   * - parasitics
+     - ``vlane.spef``
+     - the routed block's extraction, the kit's one set of rules
+   * - constraints
+     - ``vlane_func.sdc``, ``vlane_shift.sdc``
+     - the block's two modes, in ps and fF
+
+Each timing model is written in a session with only its corner loaded, so
+the fast model carries the fast clock-to-output. The models are written
+without the driving cells of the block's constraints, so that no port driver
+is counted twice when the cluster times them. The register-file macros have
+only a typical view, used at every corner, so every figure of a model that
+passes through a macro is an estimate.
+
+.. list-table:: Model figures (ps), clock-to-output at no clock slew and the specification's load
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` to ``msk_valid``
+     - ``clk`` to ``iss_ready``
+     - ``iss_valid`` setup
+     - ``iss_valid`` hold
+   * - slow
+     - 412.6
+     - 369.6
+     - 85.2
+     - 152.3
+   * - typical
+     - 301.6
+     - 270.1
+     - 48.8
+     - 120.8
+   * - fast
+     - 238.9
+     - 214.3
+     - 31.0
+     - 104.0
+
+Bits 31 to 25 of ``iss_data`` reach no cell and have no arcs.
+
+Placement and routing over the block
+====================================
+
+The block is 214.272 um wide and 134.730 um high. Pins lie on the west edge
+(issue, mask return, AXI4-Lite, resets, clocks and scan) and the south edge
+(memory channels, slot k under slice k). North and east carry no pin, so
+blocks can abut there.
+
+The abstract covers M1 to M8 over the whole block. Every third M7 track
+(1,116 tracks, at x = 0.016 + 0.192 k um) is free of block metal from edge to
+edge and is left open in the abstract for the cluster's own wires. These
+tracks carry no block wire, pad or via. In trials in a scratch top, the stock
+global router did not use these tracks across a block whose M6 is fully
+covered, while the detailed router crossed the block on every open track with
+no violation when route guides were given. The cluster must therefore give
+guides or pre-route its buses over the block.
+
+Supplies
+========
+
+VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um,
+which the cluster's bumps or upper grid must feed. The block's static drop
+was judged with every M9 strap as an ideal source over its whole length, so
+the cluster's own drop from its bumps to these straps comes on top. Judged so, the block's worst static drop was 1.20% (8.4 mV) at 164.8 mW, of which 107.5 mW are the macros' estimated power.
+
+Clocks and timing
+=================
+
+``clk`` and ``axi_clk`` enter on the west edge. ``axi_clk`` must be ``clk``
+divided by two and rise with every second ``clk`` edge, since paths between
+the two are timed at one core period. Both trees are built inside the block,
+balanced to each other, with the register-file macros' clock pins on the
+register tree.
+
+In the release run the clock reached the block's flops at SS between
+242.8 and 275.9 ps (mean 251.7 ps) after the ``clk`` pin, and at FF between
+145.9 and 172.1 ps (mean 156.0 ps). ``axi_clk`` reached its flops at a mean
+of 244.9 ps at SS and 143.3 ps at FF. The cluster should bring both pins to
+the block with the same latency.
+
+The port budgets of the specification's limits are given relative to the
+mean clock arrival at the block's flops: 270 ps outside the block on the
+issue, mask return and scan ports, 340 ps on the memory channels and 610 ps
+on the AXI4-Lite ports. Hold inside the block was repaired to 6 ps past zero,
+which is left for the difference between the block's timing alone and flat
+timing in the cluster.
+
+Test
+====
+
+Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
+hold the ``clk`` registers and chain 7 the ``axi_clk`` registers. Chains 0 to 6 hold 2,549 or 2,550 flops, chain 7 holds 155. Chains 0 and 7
+invert from input to output, the others do not. In
+``shift`` both clocks run at 5 ns with ``scan_en`` high. ``scan_en`` must be
+low in functional operation. Its own timing in ``func`` is that of the issue
+ports.
