@@ -1,5 +1,7 @@
 kind = "block"
 kit = "asap7"
+# a ceiling for the size check, twice the planned size of about 80,000 cells, because synthesis
+# settings alone move the count by half; the planned size itself is measured by the project
 cells = 160000
 
 [limits]
@@ -116,6 +118,15 @@ figure = "bench_max_writeback_latency_max"
 max = 10
 
 [[goal]]
+figure = "bench_min_writeback_latency_min"
+min = 10
+
+[[goal]]
 figure = "writeback_latency_spread"
 value = "bench_max_writeback_latency_max - bench_min_writeback_latency_min"
 max = 0
+
+# outline fixed at RTL freeze: die 214.272 x 134.730 um, from 63% starting utilization at 1.6:1
+[[goal]]
+figure = "die_area_um2"
+max = 28869
