@@ -52,16 +52,23 @@ $(BUILD)/5_place.odb: $(SUMS)/5_place.sum
 $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
 
-# layout picture of the routed block
+# layout picture of the routed block: macros, placed cells and pins
 PICTURE_STAGE := final
+PICTURE_DEF = $(BUILD)/$(PICTURE_STAGE).def
 picture: $(BUILD)/$(TOP).png
-$(BUILD)/$(TOP).png: $(BUILD)/$(PICTURE_STAGE).def scripts/picture.tcl
-	env PICTURE_STAGE=$(PICTURE_STAGE) $(call draw,scripts/picture.tcl,$(BUILD)/logs/picture.log)
+$(BUILD)/$(TOP).png: $(PICTURE_DEF) scripts/picture.tcl
+	@mkdir -p $(BUILD)/logs
+	env PICTURE_DEF=$(PICTURE_DEF) $(call draw,scripts/picture.tcl,$(BUILD)/logs/picture.log)
 
 # the README's copy, 640 pixels wide in 64 colours
-.PHONY: doc-picture
+.PHONY: doc-picture unit-picture
 doc-picture: $(BUILD)/$(TOP).png
-	convert $< -resize 640x -colors 64 -strip doc/$(TOP).png
+	convert $< -resize 640x -colors 64 +profile '*' -define png:exclude-chunk=date,time \
+	    -set comment 'made by scripts/picture.tcl (make doc-picture)' doc/$(TOP).png
+
+# placed cells coloured by unit, for the run records
+unit-picture: $(PICTURE_DEF) scripts/unit_picture.py
+	python3 scripts/unit_picture.py --def $(PICTURE_DEF) --lef-dir $(PLATFORM_DIR)/lef --out runs/$(TOP)_units.png
 
 # floorplan targets, taps, the M7 reservation and the scan chains on the final layout, and the same check on a
 # known bad case
