@@ -191,13 +191,18 @@ check-xprop-bad: $(SCAN)/models/made $(SCAN)/netlist.v
 	elif grep -q '^FAIL: msk_valid unknown' $(SCAN)/unreset/xprop.log; then echo "the four-state check failed on the bad case, as it must"; \
 	else echo "the four-state check stopped without a verdict"; exit 1; fi
 
+# formal proofs of the two mutants that no test kills and the three branches that no input reaches, outside CI
+.PHONY: proofs
+proofs:
+	tests/proofs/run.sh build/proofs
+
 # continuous integration, in order, to the first failure
 CHECK := build/check
 # function checks
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
 # layout that the check builds, to the merged GDS
 CHECK_LAYOUT := gds
-CHECK_STEPS := check-function $(CHECK_LAYOUT) check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
+CHECK_STEPS := check-function $(CHECK_LAYOUT) check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
     check-scan check-scan-bad check-xprop check-xprop-bad
 
 # $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1

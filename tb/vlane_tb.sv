@@ -91,6 +91,8 @@ class vl_bench;
     if ($test$plusargs("sourceless_free")) model.sourceless_waits_busy = 1'b0;
     void'($value$plusargs("return_start=%d", model.return_start));
     void'($value$plusargs("force_wait=%d", model.force_wait));
+    // another expected latency, to see the latency check fail
+    void'($value$plusargs("latency_expect=%d", latency_expected));
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     seed = 1;
@@ -140,12 +142,17 @@ class vl_bench;
 
   int latency_min = 1000;
   int latency_max = -1;
+  int latency_expected = 10;
+  int latency_misses = 0;
 
   function void note_latency(string what, int value);
     $display("latency %s %0d", what, value);
     if (value < latency_min) latency_min = value;
     if (value > latency_max) latency_max = value;
-    if (value != 10) fail($sformatf("%s writes back %0d cycles after its operand read, not 10", what, value));
+    if (value != latency_expected) begin
+      latency_misses++;
+      fail($sformatf("%s writes back %0d cycles after its operand read, not %0d", what, value, latency_expected));
+    end
   endfunction
 
   // model and the state of the ports
@@ -862,7 +869,7 @@ class vl_bench;
 
   endfunction
 
-  // test program helpers, run at the falling edge
+  // test program tasks, run at the falling edge
 
   task tick(int n = 1);
     repeat (n) @(negedge vif.clk);
@@ -1018,9 +1025,14 @@ class vl_bench;
 
   // latency probe
 
+  // r1, r2, r3 and imm of a probe, tried in this order
+  bit [31:0] probe_operands[3][4] = '{'{32'h3FC00000, 32'h40200000, 32'h3F800000, 32'h0000_0101},
+                                      '{32'h3FC00000, 32'h3FC00000, 32'h3F800000, 32'h3FC00000},
+                                      '{32'h3FC00000, 32'h40000000, 32'h3F800000, 32'h4000_0000}};
+
   // writes rd with op in warp w on the threads of the enable mask, then a vote reads rd with its decision d cycles
   // after the writer's; both run the same groups, so every thread sees the same distance
-  task probe_one(bit [5:0] op, int w, int d, bit delayed, output bit [31:0] saw_new);
+  task probe_one(bit [5:0] op, int w, int d, bit delayed, bit [31:0] imm, output bit [31:0] saw_new);
     int tag1 = 0;
     int tag2 = 0;
     longint d1 = 0;
@@ -1030,7 +1042,7 @@ class vl_bench;
     void'(issue(op2(OP_LI, w, 12, 0, 0, 0, 0)));
     drain();
     if (delayed) void'(issue(op2(OP_FMA, w, 13, 1, 2, 3)));
-    tag1 = issue(op2(op, w, 12, 1, 2, 3, 32'h0000_0101));
+    tag1 = issue(op2(op, w, 12, 1, 2, 3, imm));
     wait_tag(tag1);
     i1 = tag_instr[tag1];
     while (i1.first_at < 0) tick();
@@ -1057,15 +1069,49 @@ class vl_bench;
     bit [31:0] seen[int];
     int first_new[THREADS];
     int latency = 0;
+    int choice = 0;
+    bit [31:0] operand[4];
+    bit [3:0] pipes = 0;
+    bit [7:0] banks = 0;
+    bit [31:0] groups[$];
     phase = {"probe of ", what};
+
+    // operands r1, r2, r3 and imm whose result is not zero in any enabled thread, since the vote reads zero as old
+    choice = -1;
+    foreach (probe_operands[i]) begin
+      bit zero = 1'b0;
+      for (int t = 0; t < THREADS; t++)
+        if (threads[t] && execute(op, probe_operands[i][0], probe_operands[i][1], probe_operands[i][2], probe_operands[i][3], t) == 0)
+          zero = 1'b1;
+      if (!zero && choice < 0) choice = i;
+    end
+    if (choice < 0) begin
+      fail($sformatf("probe of %s: every operand set gives a zero result", what));
+      return;
+    end
+    operand = probe_operands[choice];
+
+    // pipes and banks that the enabled threads run in
+    form_groups(threads, groups);
+    foreach (groups[g]) begin
+      int order[$];
+      group_threads(groups[g], order);
+      foreach (order[k]) begin
+        pipes[k] = 1'b1;
+        banks[order[k] % 8] = 1'b1;
+      end
+    end
+    $display("probe %s: operands %h %h %h imm %h, pipes %b, banks %b", what, operand[0], operand[1], operand[2], operand[3],
+             pipes, banks);
+
     set_ten(w, threads);
-    void'(issue(op2(OP_LI, w, 1, 0, 0, 0, 32'h3FC00000)));
-    void'(issue(op2(OP_LI, w, 2, 0, 0, 0, 32'h40200000)));
-    void'(issue(op2(OP_LI, w, 3, 0, 0, 0, 32'h3F800000)));
+    void'(issue(op2(OP_LI, w, 1, 0, 0, 0, operand[0])));
+    void'(issue(op2(OP_LI, w, 2, 0, 0, 0, operand[1])));
+    void'(issue(op2(OP_LI, w, 3, 0, 0, 0, operand[2])));
     drain();
     for (int d = lo; d <= hi; d++) begin
       bit [31:0] s;
-      probe_one(op, w, d, delayed, s);
+      probe_one(op, w, d, delayed, operand[3], s);
       seen[d] = s;
       if ((s & ~threads) != 0) fail($sformatf("probe of %s: vote mask %h outside the enabled threads", what, s));
     end
@@ -1136,6 +1182,10 @@ class vl_bench;
       $display("FIGURE writeback_latency_min %0d", latency_min);
       $display("FIGURE writeback_latency_max %0d", latency_max);
     end
+    // after the figures, because Verilator stops at the first $error
+    if (latency_misses != 0)
+      $error("%0d write-back latencies differ from %0d cycles (min %0d, max %0d)", latency_misses, latency_expected,
+             latency_min, latency_max);
     if (error_count != 0) begin
       $display("%0d errors", error_count);
       $display("BENCH FAIL");

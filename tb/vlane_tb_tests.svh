@@ -360,21 +360,33 @@
     probe(OP_FADD, "FADD");
   endtask
 
-  // latency of every operation class, and a thread enable write during an instruction
+  // latency of every operation that writes a register, and a thread enable write during an instruction
+
+  string integer_names[11] = '{"ADD", "SUB", "AND", "OR", "XOR", "SLL", "SRL", "SRA", "SLT", "SLTU", "SEQ"};
+  string float_names[7] = '{"FMA", "FMS", "FNMA", "FNMS", "FMUL", "FADD", "FSUB"};
+
+  function string op_name(bit [5:0] op);
+    if (op_int_reg(op)) return integer_names[op];
+    if (op == OP_ADDI + OP_SLTU) return "SLTIU";
+    if (op_int_imm(op)) return {integer_names[op - OP_ADDI], "I"};
+    if (op_float(op)) return float_names[op - OP_FMA];
+    if (op == OP_LI) return "LI";
+    if (op == OP_TID) return "TID";
+    return $sformatf("op %h", op);
+  endfunction
 
   task test_latency();
     int tag;
     int id;
+    int probed;
     memory_normal();
-    probe(OP_FMA, "FMA");
-    probe(OP_FNMS, "FNMS");
-    probe(OP_FMUL, "FMUL");
-    probe(OP_FADD, "FADD");
-    probe(OP_FSUB, "FSUB");
-    probe(OP_ADD, "integer");
-    probe(OP_SLLI, "integer immediate");
-    probe(OP_LI, "LI", 7, 1'b0);
-    probe(OP_TID, "TID", 7, 1'b0);
+    probed = 0;
+    for (int op = 0; op < 64; op++)
+      if (op_writes(6'(op))) begin
+        probe(6'(op), op_name(6'(op)), 7, op_sources(6'(op)) != 0);
+        probed++;
+      end
+    if (probed != 31) fail($sformatf("%0d operations probed, the operation table has 31 that write a register", probed));
     probe(OP_FMA, "FMA without delay", 6, 1'b0, 9, 13);
     probe_load();
 
