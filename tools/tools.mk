@@ -20,4 +20,11 @@ env QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) T
     -threads $(THREADS) $(1) > $(2) 2>&1
 endef
 
+# parasitics of a routed layout with the open extractor that sign-off uses: $(call extract_rc,def,spef,log)
+EXTRACTOR := openroad
+define extract_rc
+env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) THREADS=$(THREADS) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(EXTRACTOR) -exit \
+    -no_init -no_splash -threads $(THREADS) scripts/extract.tcl > $(3) 2>&1
+endef
+
 TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version
