@@ -9,14 +9,11 @@ set_dont_use $dont_use
 set_dont_use $repair_dont_use
 set block [ord::get_db_block]
 
-# extracted timing of the routed layout, each corner read on its own
-proc extract_and_read {spef} {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules -allow_connection_faults
-    write_spef $spef
-    read_spef -corner slow $spef
-    read_spef -corner fast $spef
-}
-extract_and_read $build/7_eco_before.spef
+# The round is decided on the routed layout's parasitics from the same extractor and rules as sign-off's
+# (scripts/extract.tcl), since the router's own extraction read about 8% more wire capacitance and the worst
+# path 10 ps worse than sign-off on the same layout
+read_spef -corner slow $build/7_route_rc.spef
+read_spef -corner fast $build/7_route_rc.spef
 proc worst {} {
     list [worst_slack -max -corner slow] [worst_slack -min -corner fast] [worst_slack -min -corner slow]
 }
@@ -84,7 +81,12 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
 
 write_db $build/7_eco.odb
 write_def $build/7_eco.def
-extract_and_read $build/7_eco.spef
+
+# a first look with the router's own extraction; the final stage times the layout on sign-off's extraction
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/7_eco.spef
+read_spef -corner slow $build/7_eco.spef
+read_spef -corner fast $build/7_eco.spef
 lassign [worst] setup hold_fast hold_slow
 puts [format "eco: after, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps at SS, %d slew or load misses" \
     $setup $hold_fast $hold_slow [electrical_misses]]

@@ -21,13 +21,7 @@ global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# final views, written before extraction, which drops the router's patches
+# final views
 write_db $build/8_final.odb
 write_def $build/final.def
 write_verilog -remove_cells $fillers $build/final.v
-
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
-write_spef $build/final.spef
-read_spef -corner slow $build/final.spef
-read_spef -corner fast $build/final.spef
-report_stage 8_final

@@ -92,8 +92,8 @@ for {set call 1} {$call < $route_calls && $violations > 0 && $idle < 2} {incr ca
 write_db $build/7_route.odb
 write_def $build/7_route.def
 
-# extracted timing, read for each corner; an unfinished route is still timed, its faults counted above
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules -allow_connection_faults
+# extracted timing, read for each corner
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/7_route.spef
 read_spef -corner slow $build/7_route.spef
 read_spef -corner fast $build/7_route.spef

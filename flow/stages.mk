@@ -13,13 +13,16 @@ GDS_EMPTY := fakeregfile_*
 cts: $(BUILD)/6_cts.odb
 route: $(BUILD)/7_route.odb
 eco: $(BUILD)/7_eco.odb
-final: $(BUILD)/8_final.odb
-gds: $(BUILD)/final.gds
+final: $(BUILD)/8_final.odb $(REPORTS)/8_final_summary.txt
+gds: $(BUILD)/final.gds $(REPORTS)/8_final_summary.txt
 
 $(SUMS)/6_cts.sum: $(BUILD)/5_place.odb flow/cts.tcl $(STAGE_COMMON)
 $(SUMS)/7_route.sum: $(BUILD)/6_cts.odb flow/route.tcl $(STAGE_COMMON)
-$(SUMS)/7_eco.sum: $(BUILD)/7_route.odb flow/eco.tcl $(STAGE_COMMON)
+$(SUMS)/7_route_rc.sum: $(BUILD)/7_route.def scripts/extract.tcl tools/tools.mk
+$(SUMS)/7_eco.sum: $(BUILD)/7_route.odb $(BUILD)/7_route_rc.spef flow/eco.tcl $(STAGE_COMMON)
 $(SUMS)/8_final.sum: $(BUILD)/7_eco.odb flow/finish.tcl $(STAGE_COMMON)
+$(SUMS)/final_spef.sum: $(BUILD)/final.def scripts/extract.tcl tools/tools.mk
+$(SUMS)/8_final_report.sum: $(BUILD)/8_final.odb $(BUILD)/final.spef $(BUILD)/7_eco.odb flow/report.tcl $(STAGE_COMMON)
 $(SUMS)/final_gds.sum: $(BUILD)/final.def scripts/gds.py tools/route.mk flow/stages.mk
 
 $(BUILD)/6_cts.odb: $(SUMS)/6_cts.sum
@@ -27,6 +30,13 @@ $(BUILD)/6_cts.odb: $(SUMS)/6_cts.sum
 
 $(BUILD)/7_route.odb: $(SUMS)/7_route.sum
 	$(call lay_out,flow/route.tcl,$(BUILD)/logs/7_route.log)
+
+# parasitics of the routed layouts, from sign-off's extractor and rules
+$(BUILD)/7_route_rc.spef: $(SUMS)/7_route_rc.sum
+	$(call extract_rc,$(BUILD)/7_route.def,$@,$(BUILD)/logs/7_route_rc.log)
+
+$(BUILD)/final.spef: $(SUMS)/final_spef.sum
+	$(call extract_rc,$(BUILD)/final.def,$@,$(BUILD)/logs/final_spef.log)
 
 # the last violations are mended on the routed database
 $(BUILD)/7_eco.odb: $(SUMS)/7_eco.sum
@@ -37,6 +47,10 @@ $(BUILD)/8_final.odb: $(SUMS)/8_final.sum
 
 $(BUILD)/final.def $(BUILD)/final.v: $(BUILD)/8_final.odb
 	@test -f $@
+
+# timing of the final layout
+$(REPORTS)/8_final_summary.txt: $(SUMS)/8_final_report.sum
+	$(call lay_out,flow/report.tcl,$(BUILD)/logs/8_final_report.log)
 
 $(BUILD)/final.gds: $(SUMS)/final_gds.sum
 	$(call stream,$(BUILD)/final.def,$@,$(BUILD)/logs/final_gds.log)

@@ -6,9 +6,6 @@ VIEW_FILES := $(VIEW_CORNERS:%=$(VIEWS)/$(TOP)_%.lib) $(VIEWS)/$(TOP).lef
 .PHONY: views check-views check-views-bad
 views: $(VIEW_FILES)
 
-$(BUILD)/final.spef: $(BUILD)/8_final.odb
-	@test -f $@
-
 $(foreach corner,$(VIEW_CORNERS),$(eval $(SUMS)/views_$(corner).sum: $(BUILD)/8_final.odb $(BUILD)/final.spef \
     scripts/views.tcl scripts/abstract.tcl $(FLOW_COMMON) $(FUNC_SDC)))
 $(VIEWS)/$(TOP)_%.lib: $(SUMS)/views_%.sum
