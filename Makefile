@@ -258,26 +258,34 @@ check-early: $(BUILD)/5_place.def
 include flow/stages.mk
 include flow/views.mk
 
-# setup slack of the FMA stages and clone groups, and the clock trees, on the final layout
+# setup slack of the FMA stages and clone groups, and the clock trees, on the final layout, and the clock
+# report once more on a known bad case
 REPORT_STAGE := 8_final
-.PHONY: stage-slack clock-report
+.PHONY: stage-slack clock-report clock-report-bad
 stage-slack: $(BUILD)/$(REPORT_STAGE).odb
 	@mkdir -p $(BUILD)/logs
 	@env REPORT_INPUT=$< $(call lay_out,scripts/stage_slack.tcl,$(BUILD)/logs/stage_slack.log); status=$$?; \
 	if grep -q '^setup slack at' $(BUILD)/logs/stage_slack.log; then sed -n '/^setup slack at/,$$p' $(BUILD)/logs/stage_slack.log; \
 	else tail -n 5 $(BUILD)/logs/stage_slack.log; fi; exit $$status
 
-clock-report: $(BUILD)/$(REPORT_STAGE).odb
+clock-report: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	@mkdir -p $(BUILD)/logs
 	@env REPORT_INPUT=$< $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report.log); status=$$?; \
 	if grep -q '^clock insertion delay' $(BUILD)/logs/clock_report.log; then sed -n '/^clock insertion delay/,$$p' $(BUILD)/logs/clock_report.log; \
 	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; exit $$status
 
+clock-report-bad: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
+	@mkdir -p $(BUILD)/logs
+	@if env REPORT_INPUT=$< CLOCK_CASE=tests/cases/clock_slew_bad.tcl $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report_bad.log); \
+	then echo "the report passed a weakened clock tree"; exit 1; \
+	elif grep '^FAIL: [a-z]* [A-Z]* axi_clk: .* slew limit' $(BUILD)/logs/clock_report_bad.log; then echo "the report failed on the bad case, as it must"; \
+	else echo "the report stopped without a verdict"; exit 1; fi
+
 # The whole sign-off of the final layout in both modes and at every corner, then the project's own checks on
 # the same layout. Every own step runs, whatever the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(TOP)
-SIGNOFF_OWN := check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
-    check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff
+SIGNOFF_OWN := check-flow check-flow-bad check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
+    clock-report-bad check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff
 .PHONY: signoff signoff-run signoff-own
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \
