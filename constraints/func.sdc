@@ -6,6 +6,8 @@ create_clock -name clk -period 678 [get_ports clk]
 create_clock -name axi_clk -period 1356 -waveform {0 678} [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clock-tree slew at every corner; 75 ps at the slow corner is about 50 ps at the typical one
+set_max_transition -clock_path 75 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

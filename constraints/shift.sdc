@@ -5,6 +5,8 @@ create_clock -name clk -period 5000 [get_ports clk]
 create_clock -name axi_clk -period 5000 [get_ports axi_clk]
 set_clock_uncertainty -setup 20 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
+# clock-tree slew at every corner; 75 ps at the slow corner is about 50 ps at the typical one
+set_max_transition -clock_path 75 [all_clocks]
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

@@ -292,8 +292,21 @@ whole ``axi_clk`` period, and takes the answer back the same way.
 Clock gates on bank writes and pipe stages are ``ICGx1_ASAP7_75t_L`` cells
 behind ``vl_clock_gate``, with their test enable on ``scan_en``. The layout may
 size them up to ``ICGx5`` but never to the DC kind, whose setup at SE and ENA
-is about 90 ps against 50 for the plain cells. A bank's write gate drives the
-clock pins of its two macros directly.
+is about 90 ps against 50 for the plain cells. A bank's write gate sits between
+its two macros, 34 um apart, and drives a buffer at each macro's write clock
+pin. Each pipe and FMA gate hangs on the tree net near it that brings its
+registers closest to the registers' mean arrival, because the tree builder
+balances the branches behind gates only coarsely.
+
+The transition on every clock path is limited to 75 ps in both modes
+(``set_max_transition -clock_path``), and the tree is built to meet it at the
+slow corner. Sign-off holds the clock pins to 60 ps at the typical corner. In
+the kit's tables a buffer or clock gate gives about 1.5 times the typical
+transition at the slow corner for the same load (``ICGx5`` into 46 fF: 114 ps
+at SS, 74 ps at TT), so 75 ps at SS is about 50 ps at TT and leaves 10 ps for
+the difference between the flow's and sign-off's parasitics. A clock gate
+alone on a bank's two write clock pins reached 150 ps at SS, which is why each
+pin has its own buffer.
 
 Resets
 ======
@@ -318,8 +331,11 @@ Scan
 ====
 
 Full scan with eight chains, each within one clock domain. Chain 7 holds the
-``axi_clk`` registers and chains 0 to 6 the ``clk`` registers, stitched by
-location. No chain ends on a synchronizer's first stage. In the ``shift`` mode
+``axi_clk`` registers and chains 0 to 6 the ``clk`` registers, split into bands
+by location. Once the clock tree is built, each chain is stitched again leaf
+by leaf, so that most hops join flops behind one leaf buffer, whose clock paths
+are common to the leaf and need no hold buffer at the scan input. No chain
+ends on a synchronizer's first stage. In the ``shift`` mode
 both clocks run at 5 ns from the tester with ``scan_en`` high. Every clock gate
 passes the clock while ``scan_en`` is high, and the macros' enables are held
 off.

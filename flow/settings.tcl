@@ -106,9 +106,9 @@ set place_pad 1
 set repair_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL CKINV*_ASAP7_75t_SL HB*_ASAP7_75t_SL ICGx*DC_ASAP7_75t_*}
 set slow_corner SS
 
-# eco on the routed layout: setup is repaired to zero on the flow's own extraction, which read the worst
-# path 18 ps worse than sign-off in the first whole run
-set eco_setup_margin 0
+# eco on the routed layout, timed on sign-off's extraction: setup is repaired to 10 ps, a margin for the
+# difference between the flow's timer and sign-off's and for the cluster's flat timing
+set eco_setup_margin 10
 # slew and load are repaired 10% inside their limits, since the nets routed again after repair come out
 # longer than their estimate
 set eco_slew_margin 10
