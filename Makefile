@@ -300,3 +300,6 @@ signoff-run: gds picture
 
 signoff-own: gds
 	$(call run_steps,signoff,$(SIGNOFF_OWN),0)
+
+# the layout without the clones, and the clone record's figures
+include runs/cloning/cloning.mk
