@@ -27,4 +27,4 @@ env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_BUILD=$(BUILD) THREADS=$(THREADS) EXTRACT_
     -no_init -no_splash -threads $(THREADS) scripts/extract.tcl > $(3) 2>&1
 endef
 
-TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version
+TOOL_VERSIONS = $(SYNTHESIS) --version; $(LAYOUT) --version; $(SIMULATOR) --version; $(EQUIVALENCE) --version
