@@ -285,7 +285,7 @@ clock-report-bad: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 # the same layout. Every own step runs, whatever the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_OUT := build/signoff/$(TOP)
 SIGNOFF_OWN := check-flow check-flow-bad check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
-    clock-report-bad check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff
+    clock-report-bad check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff check-handoff check-handoff-bad
 .PHONY: signoff signoff-run signoff-own
 signoff:
 	@status=0; $(MAKE) --no-print-directory signoff-run || status=1; \

@@ -12,8 +12,9 @@ Hand-off views
 ==============
 
 ``make handoff`` builds every view from the committed sources into
-``build/vlane/handoff`` with a ``SHA256SUMS`` file. ``make signoff`` builds the
-same views and checks them. The figures below are from the release run
+``build/vlane/handoff``, where ``SHA256SUMS`` holds the checksum of every file,
+those under ``settings/`` included. ``make check-views`` and ``make
+check-handoff`` check the set. The figures below are from the release run
 (runs, First full pass, full pass 4).
 
 .. list-table::
@@ -47,8 +48,16 @@ same views and checks them. The figures below are from the release run
      - ``vlane.spef``
      - the routed block's extraction, the kit's one set of rules
    * - constraints
-     - ``vlane_func.sdc``, ``vlane_shift.sdc``
-     - the block's two modes, in ps and fF
+     - ``vlane_MODE_CORNER.sdc``
+     - the block's constraints as signed off, for the modes ``func`` and
+       ``shift`` at the slow, typical and fast corner, in ps and fF
+   * - settings
+     - ``settings/``
+     - the constraints, the settings and scripts of every flow stage and
+       the sign-off configuration that built the block
+   * - versions
+     - ``versions.txt``
+     - source revision, tool versions, and checksums of the kit files
 
 Each timing model is written in a session with only its corner loaded, so
 the fast model carries the fast clock-to-output. The models are written
@@ -82,6 +91,55 @@ passes through a macro is an estimate.
      - 104.0
 
 Bits 31 to 25 of ``iss_data`` reach no cell and have no arcs.
+
+The committed constraints count every port delay from the mean clock arrival
+at the block's flops, which sign-off finds on the routed block and gives as a
+``-reference_pin`` on the flop nearest that mean. Each hand-off constraint
+file names that flop as it is found with only its own corner loaded. The
+nearest flop differs between corners, and with one flop for all corners some
+port slacks moved by up to 0.9 ps, so every corner has its own file. The files
+need neither the flow nor the sign-off scripts.
+
+Timed with the hand-off netlist and parasitics, the kit's Liberty of the
+corner (the LVT and SLVT cell views, the RVT buffer views for the port
+drivers, and the register-file views), on-chip variation, and recovery,
+removal and clock-gating checks enabled, the hand-off constraints give the
+worst slacks below. ``make check-handoff`` compares these, and the slack of
+every port, with the committed constraints on the same netlist and
+parasitics, and fails on a difference of more than 0.5 ps or on any warning
+while the constraints are read.
+
+.. list-table:: Worst slack (ps) with the hand-off constraints
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup
+     - hold
+   * - ``func``
+     - slow
+     - 14.1
+     - 22.5
+   * - ``func``
+     - typical
+     - 99.9
+     - 15.1
+   * - ``func``
+     - fast
+     - 145.7
+     - 8.5
+   * - ``shift``
+     - slow
+     - 2624.9
+     - 26.3
+   * - ``shift``
+     - typical
+     - 2727.0
+     - 12.5
+   * - ``shift``
+     - fast
+     - 2781.8
+     - 6.4
 
 Placement and routing over the block
 ====================================

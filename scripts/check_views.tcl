@@ -263,6 +263,33 @@ if {![file exists $file]} {
         }
     }
 
+    # signal pins on the west and south edges only, since the neighbouring lanes abut north and east
+    set edges {}
+    dict for {port direction} $ports {
+        if {![dict exists $lef_pins $port]} continue
+        foreach shape [dict get $lef_pins $port shapes] {
+            lassign [lindex $shape 1] x0 y0 x1 y1
+            set touched {}
+            if {$x0 <= 0} { lappend touched west }
+            if {$y0 <= 0} { lappend touched south }
+            if {$x1 >= [$die dx]} { lappend touched east }
+            if {$y1 >= [$die dy]} { lappend touched north }
+            if {![llength $touched]} { lappend touched inside }
+            foreach edge $touched { dict lappend edges $edge $port }
+        }
+    }
+    foreach edge {north east inside} {
+        if {![dict exists $edges $edge]} continue
+        set named [lsort -unique -dictionary [dict get $edges $edge]]
+        set more [expr {[llength $named] > 5 ? " and [expr {[llength $named] - 5}] more" : ""}]
+        fail "abstract: pins [expr {$edge eq "inside" ? "off every edge" : "on the $edge edge"}]:\
+            [join [lrange $named 0 4] {, }]$more"
+    }
+    foreach edge {west south} {
+        set count [expr {[dict exists $edges $edge] ? [llength [lsort -unique [dict get $edges $edge]]] : 0}]
+        puts "abstract: $count pins on the $edge edge"
+    }
+
     # each signal pin clear of the covers on its layer
     proc overlaps {a b} {
         lassign $a ax0 ay0 ax1 ay1

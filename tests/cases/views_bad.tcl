@@ -1,8 +1,8 @@
-# views with the slow and fast libraries swapped and msk_vote dropped from the new slow one, for the views
-# check to refuse
+# views with the slow and fast libraries swapped, msk_vote dropped from the new slow one and mem_a_valid moved
+# from the south edge to the north one, for the views check to refuse
 lassign $argv good bad
 file mkdir $bad
-file copy -force $good/vlane_typical.lib $good/vlane.lef $bad
+file copy -force $good/vlane_typical.lib $bad
 
 proc read_file {path} {
     set channel [open $path]
@@ -31,3 +31,17 @@ for {set at [string first "\{" $text $start]} {$at < [string length $text]} {inc
     }
 }
 write_file $bad/vlane_slow.lib [string replace $text $start $at]
+
+# the pin's shape mirrored in y, onto the north edge
+set text [read_file $good/vlane.lef]
+if {![regexp {SIZE ([\d.]+) BY ([\d.]+) ;} $text -> width height]} { error "no size in $good/vlane.lef" }
+set start [string first "\n  PIN mem_a_valid\n" $text]
+set end [string first "\n  END mem_a_valid\n" $text $start]
+if {$start < 0 || $end < 0} { error "no pin mem_a_valid in $good/vlane.lef" }
+set pin [string range $text $start $end]
+if {![regexp {RECT +([-\d.]+) +([-\d.]+) +([-\d.]+) +([-\d.]+) ;} $pin rect x0 y0 x1 y1]} {
+    error "no shape of mem_a_valid in $good/vlane.lef"
+}
+set moved [format "RECT  %s %.3f %s %.3f ;" $x0 [expr {$height - $y1}] $x1 [expr {$height - $y0}]]
+set pin [string map [list $rect $moved] $pin]
+write_file $bad/vlane.lef [string replace $text $start $end $pin]
