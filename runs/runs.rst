@@ -6,9 +6,11 @@ Each row is one run of the flow at full size. Slacks are the flow's own, in
 ps: WNS and TNS for setup at SS, hold at FF from the clock tree on (at SS with
 ideal clocks before it), after the last stage reached. DRC is the router's
 violation count. Cells are placed standard cells and area their area in um2,
-taps and fill left out. A record in this folder gives the cause and fix of
-each run that decided something; the sign-off figures of the full passes are
-in the record First full pass.
+taps and fill left out. Up to full pass 4 the slacks are on the router's own
+extraction; from the closure runs on they are on sign-off's extractor and
+rules. A record in this folder gives the cause and fix of each run that
+decided something; the sign-off figures of the full passes are in the record
+First full pass, and those of the closure in the record Closure.
 
 .. list-table::
    :header-rows: 1
@@ -203,3 +205,33 @@ in the record First full pass.
      - 95,633
      - 14,646
      - first full pass
+   * - closure 1, clock-path limit, gate moves, scan restitch
+     - GDS
+     - +2.5
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 92,056
+     - 14,401
+     - closure
+   * - closure 2, idle tree buffers removed, ECO setup margin
+     - GDS
+     - +10.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 91,980
+     - 14,383
+     - closure
+   * - unclone, clone map merged back (four threads)
+     - GDS
+     - +11.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 92,589
+     - 14,206
+     - cloning before and after

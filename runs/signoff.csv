@@ -5,16 +5,16 @@ vlane,bench_mixed_issue_cycles,8
 vlane,bench_store_issue_cycles,8
 vlane,bench_writeback_latency_max,10
 vlane,bench_writeback_latency_min,10
-vlane,cell_area_um2,14645.8
+vlane,cell_area_um2,14382.8
 vlane,core_area_um2,28119.7
 vlane,die_area_um2,28868.9
 vlane,excepted_endpoints,0
 vlane,exceptions,1
-vlane,hold_slack_ns,0.00642
+vlane,hold_slack_ns,0.009416
 vlane,period_ns,0.678
-vlane,power_mw,164.768
-vlane,setup_slack_ns,0.014138
+vlane,power_mw,165.35
+vlane,setup_slack_ns,0.013071
 vlane,synth_cells,80220
 vlane,timed_endpoints,95632
-vlane,wire_length_um,734456
+vlane,wire_length_um,733489
 vlane,writeback_latency_spread,0
