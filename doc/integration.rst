@@ -15,7 +15,7 @@ Hand-off views
 ``build/vlane/handoff``, where ``SHA256SUMS`` holds the checksum of every file,
 those under ``settings/`` included. ``make check-views`` and ``make
 check-handoff`` check the set. The figures below are from the release run
-(runs, First full pass, full pass 4).
+(runs, Release 1.0).
 
 .. list-table::
    :header-rows: 1
@@ -141,59 +141,215 @@ while the constraints are read.
      - 2781.8
      - 6.4
 
-Placement and routing over the block
-====================================
+Placement and abutment
+======================
 
-The block is 214.272 um wide and 134.730 um high. Pins lie on the west edge
-(issue, mask return, AXI4-Lite, resets, clocks and scan) and the south edge
-(memory channels, slot k under slice k). North and east carry no pin, so
-blocks can abut there.
+The block is 214.272 um wide and 134.730 um high (28,869 um2), with a core
+inset of 1.08 um on every side. Its signal pins lie on two edges.
 
-The abstract covers M1 to M8 over the whole block. Every third M7 track
-(1,116 tracks, at x = 0.016 + 0.192 k um) is free of block metal from edge to
-edge and is left open in the abstract for the cluster's own wires. These
-tracks carry no block wire, pad or via. In trials in a scratch top, the stock
-global router did not use these tracks across a block whose M6 is fully
-covered, while the detailed router crossed the block on every open track with
-no violation when route guides were given. The cluster must therefore give
-guides or pre-route its buses over the block.
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layer
+   * - west
+     - issue, mask return, resets, clocks, scan and AXI4-Lite (230 pins)
+     - M4
+   * - south
+     - the memory channels, slot k of each bus under slice k (452 pins)
+     - M5
+   * - north, east
+     - none
+     -
+
+North and east carry no pin, so a neighbour can abut there. The
+register-file macros stand flush with the north edge, and the east macro
+column flush with the east edge, inside the core inset.
+
+Routing over the block
+======================
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - over the block
+   * - M1 to M6, M8
+     - the block's own; covered in the abstract
+   * - M7
+     - every third track (1,116 tracks, at x = 0.016 + 0.192 k um) free of
+       block metal from edge to edge and open in the abstract; the other
+       tracks are the block's
+   * - M9
+     - the block's VDD and VSS straps; the cluster's grid joins them
+
+The reserved M7 tracks carry no block wire, pad or via. In trials in a
+scratch top, the stock global router did not use these tracks across a
+block whose M6 is fully covered, while the detailed router crossed the block
+on every open track with no violation when route guides were given. The
+cluster must therefore give guides or pre-route its buses over the block.
 
 Supplies
 ========
 
 VDD and VSS are the block's M9 straps, 1.6 um wide at a pitch of 10.8 um,
 which the cluster's bumps or upper grid must feed. The block's static drop
-was judged with every M9 strap as an ideal source over its whole length, so
-the cluster's own drop from its bumps to these straps comes on top. Judged so, the block's worst static drop was 1.20% (8.4 mV) at 164.8 mW, of which 107.5 mW are the macros' estimated power.
+was judged with every M9 strap as an ideal source over its whole length.
 
-Clocks and timing
-=================
+.. list-table:: Static drop of the block alone
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - the specification's limit for the chip
+     - 2% of 0.7 V
+   * - the block's worst drop, VDD or VSS
+     - 1.20% (8.4 mV, on VSS; VDD 1.03%)
+   * - left for the cluster's grid from the bumps to the M9 straps
+     - 0.80% (5.6 mV)
+
+The drop rests on the macros' estimated power (power of the sign-off
+workload, 165.4 mW at TT, of which 107.5 mW in the macros).
+
+Clocks
+======
 
 ``clk`` and ``axi_clk`` enter on the west edge. ``axi_clk`` must be ``clk``
 divided by two and rise with every second ``clk`` edge, since paths between
 the two are timed at one core period. Both trees are built inside the block,
 balanced to each other, with the register-file macros' clock pins on the
-register tree.
+register tree. The cluster's tree must balance against the insertion delays
+below, measured from the block's clock pin to its flops on the release
+layout, midway between early and late arrival.
 
-In the release run the clock reached the block's flops at SS between
-242.8 and 275.9 ps (mean 251.7 ps) after the ``clk`` pin, and at FF between
-145.9 and 172.1 ps (mean 156.0 ps). ``axi_clk`` reached its flops at a mean
-of 244.9 ps at SS and 143.3 ps at FF. The cluster should bring both pins to
-the block with the same latency.
+.. list-table:: Clock insertion delay to the flops (ps)
+   :header-rows: 1
 
-The port budgets of the specification's limits are given relative to the
-mean clock arrival at the block's flops: 270 ps outside the block on the
-issue, mask return and scan ports, 340 ps on the memory channels and 610 ps
-on the AXI4-Lite ports. Hold inside the block was repaired to 6 ps past zero,
-which is left for the difference between the block's timing alone and flat
-timing in the cluster.
+   * - clock
+     - corner
+     - min
+     - mean
+     - max
+   * - ``clk``
+     - SS
+     - 256.0
+     - 262.5
+     - 281.9
+   * - ``clk``
+     - TT
+     - 193.4
+     - 201.6
+     - 217.0
+   * - ``clk``
+     - FF
+     - 158.4
+     - 167.4
+     - 181.9
+   * - ``axi_clk``
+     - SS
+     - 265.2
+     - 266.4
+     - 267.4
+   * - ``axi_clk``
+     - TT
+     - 195.7
+     - 196.8
+     - 197.9
+   * - ``axi_clk``
+     - FF
+     - 154.8
+     - 156.0
+     - 157.2
+
+The block was built and timed with each clock pin driven by a
+``BUFx4_ASAP7_75t_R`` (about 19 ps of transition at the pin at SS). Inside,
+every clock path is held to 75 ps of transition at every corner; the worst
+on the release layout is 60.9 ps at SS, 55.2 ps at TT and 54.6 ps at FF.
+
+Port timing
+===========
+
+Every port delay is counted from the mean clock arrival at the block's
+flops, so the cluster's budget is the time left outside the block between
+its own launch or capture flop and the block's pin, with the block's
+insertion delay balanced out. The minimum delay is 0 ps on every port.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - clock
+     - outside the block (ps)
+     - load
+   * - issue and mask return
+     - ``iss_*``, ``msk_*``
+     - ``clk``
+     - 270
+     - 4 fF
+   * - core reset and scan
+     - ``rst_n``, ``scan_en``, ``scan_in[*]``, ``scan_out[*]``
+     - ``clk``
+     - 270
+     - 4 fF
+   * - memory channels
+     - ``mem_*``
+     - ``clk``
+     - 340
+     - 8 fF
+   * - AXI4-Lite and its reset
+     - ``s_axi_*``, ``axi_rst_n``
+     - ``axi_clk``
+     - 610
+     - 4 fF
+
+Inputs are driven by a ``BUFx4_ASAP7_75t_R``. Hold inside the block was
+repaired to 6 ps past zero, which is left for the difference between the
+block's timing alone and flat timing in the cluster. The hand-off constraints
+carry these figures with the reference flop of each corner resolved.
+
+Resets
+======
+
+Both resets are synchronous and active low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - clock
+     - minimum length
+     - clears
+   * - ``rst_n``
+     - ``clk``
+     - 4 cycles
+     - the core; the lane's state is cleared at the third edge after
+       ``rst_n`` is first sampled low
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - 2 cycles
+     - the AXI4-Lite front end
+
+No port accepts a transfer while the logic behind it is in reset. What a
+reset of one domain alone does is given in the specification (Resets).
 
 Test
 ====
 
 Eight scan chains run from ``scan_in[k]`` to ``scan_out[k]``. Chains 0 to 6
-hold the ``clk`` registers and chain 7 the ``axi_clk`` registers. Chains 0 to 6 hold 2,549 or 2,550 flops, chain 7 holds 155. Chains 0 and 7
-invert from input to output, the others do not. In
-``shift`` both clocks run at 5 ns with ``scan_en`` high. ``scan_en`` must be
+hold the ``clk`` registers and chain 7 the ``axi_clk`` registers. Chains 0 to 6 hold 2,549 or 2,550 flops, chain 7 holds 155.
+Chains 0 and 7 invert from input to output, the others do not.
+In ``shift`` both clocks run at 5 ns with ``scan_en`` high. ``scan_en`` must be
 low in functional operation. Its own timing in ``func`` is that of the issue
 ports.
+
+Estimates
+=========
+
+The register-file macros have only a typical timing view and an estimated
+power, and their layout is an empty cell of their LEF outline. Every figure
+that passes through a macro is therefore an estimate: the slow and fast
+timing models' arcs into and out of the macros (timed on the typical view
+with a 10% derate), the block's power and its static drop. The GDS holds
+no layout inside the macros.
