@@ -75,20 +75,20 @@ passes through a macro is an estimate.
      - ``iss_valid`` setup
      - ``iss_valid`` hold
    * - slow
-     - 412.6
-     - 369.6
-     - 85.2
-     - 152.3
+     - 416.9
+     - 382.1
+     - 87.0
+     - 156.5
    * - typical
-     - 301.6
-     - 270.1
-     - 48.8
-     - 120.8
+     - 308.9
+     - 285.6
+     - 42.5
+     - 124.7
    * - fast
-     - 238.9
-     - 214.3
-     - 31.0
-     - 104.0
+     - 247.7
+     - 231.3
+     - 28.1
+     - 108.8
 
 Bits 31 to 25 of ``iss_data`` reach no cell and have no arcs.
 
@@ -118,28 +118,28 @@ while the constraints are read.
      - hold
    * - ``func``
      - slow
-     - 14.1
-     - 22.5
+     - 13.1
+     - 24.7
    * - ``func``
      - typical
-     - 99.9
-     - 15.1
+     - 101.8
+     - 14.8
    * - ``func``
      - fast
-     - 145.7
-     - 8.5
+     - 149.2
+     - 9.4
    * - ``shift``
      - slow
-     - 2624.9
-     - 26.3
+     - 2613.3
+     - 24.7
    * - ``shift``
      - typical
-     - 2727.0
-     - 12.5
+     - 2722.2
+     - 14.8
    * - ``shift``
      - fast
-     - 2781.8
-     - 6.4
+     - 2773.0
+     - 9.4
 
 Placement and abutment
 ======================
