@@ -235,3 +235,13 @@ First full pass, and those of the closure in the record Closure.
      - 92,589
      - 14,206
      - cloning before and after
+   * - release 1.0, clean checkout of 21cb5b2
+     - GDS, sign-off, hand-off
+     - +10.7
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 91,980
+     - 14,383
+     - release 1.0
