@@ -255,7 +255,12 @@ check-early: $(BUILD)/5_place.def
 	    echo $$? > $(CHECK)/early.status; } 2>&1 | tee $(CHECK)/early.log
 	$(call judge_signoff,early)
 
+# an ECO's layout takes the place of the flow's stages after routing (eco/stages.mk)
+ifeq ($(ECO_LAYOUT),)
 include flow/stages.mk
+else
+include eco/stages.mk
+endif
 include flow/views.mk
 
 # setup slack of the FMA stages and clone groups, and the clock trees, on the final layout, and the clock
@@ -283,7 +288,8 @@ clock-report-bad: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 
 # The whole sign-off of the final layout in both modes and at every corner, then the project's own checks on
 # the same layout. Every own step runs, whatever the verdict; SIGNOFF_ARGS=--record renews runs/signoff.csv.
-SIGNOFF_OUT := build/signoff/$(TOP)
+SIGNOFF_NAME ?= $(TOP)
+SIGNOFF_OUT := build/signoff/$(SIGNOFF_NAME)
 SIGNOFF_OWN := check-flow check-flow-bad check-floorplan check-floorplan-bad check-vt check-vt-bad stage-slack clock-report \
     clock-report-bad check-scan check-scan-bad check-xprop check-xprop-bad check-views check-views-bad handoff check-handoff check-handoff-bad
 .PHONY: signoff signoff-run signoff-own
@@ -293,7 +299,7 @@ signoff:
 
 signoff-run: gds picture
 	@mkdir -p $(dir $(SIGNOFF_OUT))
-	@{ signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
+	@{ signoff run signoff/$(SIGNOFF_NAME).toml -D build=$(BUILD) -j $(THREADS) --out $(SIGNOFF_OUT) $(SIGNOFF_ARGS); \
 	    echo $$? > $(SIGNOFF_OUT).status; } 2>&1 | tee $(SIGNOFF_OUT).log
 	@verdict=$$(tail -n 1 $(SIGNOFF_OUT).log); status=$$(cat $(SIGNOFF_OUT).status); \
 	case "$$verdict" in "SIGNOFF PASS"*|"SIGNOFF OPEN"*) test "$$status" = 0 ;; *) false ;; esac
@@ -303,3 +309,6 @@ signoff-own: gds
 
 # the layout without the clones, and the clone record's figures
 include runs/cloning/cloning.mk
+
+# release 1.1: the functional ECO on the release 1.0 layout
+include eco/eco.mk

@@ -258,7 +258,11 @@ proc clock_port {inst} {
     }
     return ""
 }
-set flops [lmap inst [$block getInsts] { if {![string match SDF* [[$inst getMaster] getName]]} continue; set inst }]
+# spare flops of an ECO's spare field stand outside the chains until a fix uses them
+set flops [lmap inst [$block getInsts] {
+    if {![string match SDF* [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} continue
+    set inst
+}]
 if {[llength $flops]} {
     set seen {}
     for {set chain 0} {$chain < $scan_chains} {incr chain} {

@@ -324,4 +324,5 @@ def main():
             "made by scripts/unit_picture.py (make unit-picture) from the routed DEF", arguments.out], check=True)
 
 
-main()
+if __name__ == "__main__":
+    main()

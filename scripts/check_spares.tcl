@@ -1,0 +1,262 @@
+source flow/settings.tcl
+source flow/eco_settings.tcl
+set stage 8_final
+if {[info exists ::env(CHECK_STAGE)]} { set stage $::env(CHECK_STAGE) }
+read_db $build/$stage.odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
+
+set failures 0
+proc check {condition text} {
+    if {[uplevel 1 [list expr $condition]]} {
+        puts "pass  $text"
+    } else {
+        puts "FAIL  $text"
+        incr ::failures
+    }
+}
+proc few {items} { join [lrange $items 0 4] " " }
+lassign [split $tie_low /] tie_master tie_pin
+
+# spares and tie cells by cluster
+set clusters {}
+set tie_of {}
+set ties {}
+set strays {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match ${spare_prefix}_* $name]} continue
+    if {[regexp "^${spare_prefix}_(\\d+)_tie_low\$" $name -> cluster]} {
+        dict lappend ties $cluster $inst
+    } elseif {[regexp "^${spare_prefix}_(\\d+)_(\[a-z0-9\]+)_(\\d+)\$" $name -> cluster kind copy]} {
+        dict lappend clusters $cluster [list $kind $inst]
+    } else {
+        lappend strays $name
+    }
+}
+check {[dict size $clusters] > 0} "the layout holds a spare field ([dict size $clusters] clusters)"
+check {[dict size $clusters] == $spare_clusters} \
+    "[dict size $clusters] clusters, as the specification's $spare_clusters"
+check {![llength $strays]} "no other cell carries the prefix ${spare_prefix}_ ([few $strays])"
+
+# content of each cluster and the whole mix
+set cells_by_kind {}
+foreach {kind cell count} $spare_cells {
+    dict set want $kind [list $cell $count]
+    dict set cells_by_kind $kind {}
+}
+set wrong_content {}
+set wrong_cell {}
+set unknown {}
+dict for {cluster members} $clusters {
+    set have {}
+    foreach member $members {
+        lassign $member kind inst
+        if {![dict exists $want $kind]} { lappend unknown [$inst getName]; continue }
+        dict incr have $kind
+        dict lappend cells_by_kind $kind $inst
+        if {[[$inst getMaster] getName] ne [lindex [dict get $want $kind] 0]} { lappend wrong_cell [$inst getName] }
+    }
+    foreach {kind cell count} $spare_cells {
+        if {![dict exists $have $kind] || [dict get $have $kind] != $count} { lappend wrong_content $cluster }
+    }
+}
+check {![llength $unknown]} "every spare is of a kind of the specification ([few $unknown])"
+check {![llength $wrong_cell]} "every spare is the specification's cell for its kind ([few $wrong_cell])"
+check {![llength [lsort -unique $wrong_content]]} \
+    "every cluster holds the specification's content ([few [lsort -unique -integer $wrong_content]])"
+foreach {kind cell count} $spare_cells {
+    set total [llength [dict get $cells_by_kind $kind]]
+    check {$total == $spare_clusters * $count} "$total spares of kind $kind ($cell), as the specification's [expr {$spare_clusters * $count}]"
+}
+set spares [concat {*}[dict values $cells_by_kind]]
+
+# one tie cell in each cluster, whose net feeds only that cluster's spares
+set tie_count {}
+set bad_ties {}
+dict for {cluster members} $clusters {
+    if {![dict exists $ties $cluster] || [llength [dict get $ties $cluster]] != 1} {
+        lappend tie_count $cluster
+        continue
+    }
+    set tie [dict get $ties $cluster]
+    set net [[$tie findITerm $tie_pin] getNet]
+    if {[[$tie getMaster] getName] ne $tie_master || $net eq "NULL" || [llength [$net getBTerms]]} {
+        lappend bad_ties [$tie getName]
+        continue
+    }
+    foreach term [$net getITerms] {
+        set owner [$term getInst]
+        if {$owner eq $tie} continue
+        if {![regexp "^${spare_prefix}_${cluster}_" [$owner getName]] || ![$term isInputSignal]} {
+            lappend bad_ties [$tie getName]
+            break
+        }
+    }
+    dict set tie_of $cluster $tie
+}
+check {![llength $tie_count]} "every cluster has exactly one tie cell ([few $tie_count])"
+check {![llength $bad_ties]} \
+    "every tie cell is $tie_master and drives only its own cluster's spare inputs ([few $bad_ties])"
+set orphans [lmap cluster [dict keys $ties] { if {[dict exists $clusters $cluster]} continue; set cluster }]
+check {![llength $orphans]} "no tie cell without a cluster ([few $orphans])"
+
+# inputs on the tie net, outputs open
+set untied {}
+set driven {}
+foreach inst $spares {
+    regexp "^${spare_prefix}_(\\d+)_" [$inst getName] -> cluster
+    set tie_net NULL
+    if {[dict exists $tie_of $cluster]} { set tie_net [[[dict get $tie_of $cluster] findITerm $tie_pin] getNet] }
+    foreach term [$inst getITerms] {
+        set mterm [$term getMTerm]
+        if {[$mterm getSigType] in {POWER GROUND}} continue
+        set net [$term getNet]
+        if {[$mterm getIoType] eq "INPUT"} {
+            if {$net eq "NULL" || $net ne $tie_net} { lappend untied [$inst getName]/[$mterm getName] }
+        } elseif {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            lappend driven [$inst getName]/[$mterm getName]
+        }
+    }
+}
+check {![llength $untied]} "every spare input is on its cluster's tie net ([few $untied])"
+check {![llength $driven]} "every spare output is open ([few $driven])"
+
+# dont_touch
+set loose {}
+foreach inst [concat $spares [concat {*}[dict values $ties]]] {
+    if {![$inst isDoNotTouch]} { lappend loose [$inst getName] }
+}
+dict for {cluster tie} $tie_of {
+    set net [[$tie findITerm $tie_pin] getNet]
+    if {![$net isDoNotTouch]} { lappend loose [$net getName] }
+}
+check {![llength $loose]} "every spare, tie cell and tie net is dont_touch ([few $loose])"
+
+# supplies
+set unpowered {}
+foreach inst [concat $spares [concat {*}[dict values $ties]]] {
+    foreach term [$inst getITerms] {
+        set type [[$term getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} continue
+        set net [$term getNet]
+        if {$net eq "NULL" || [$net getSigType] ne $type} { lappend unpowered [$inst getName]/[[$term getMTerm] getName] }
+    }
+}
+check {![llength $unpowered]} "every spare and tie cell has its supply pins on the supply nets ([few $unpowered])"
+
+# placed FIRM, in a row, on its sites and orientation, over nothing else
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [$row getSpacing] [$row getOrient]]
+}
+set occupied {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {NONE UNPLACED}} continue
+    set box [$inst getBBox]
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    } else {
+        dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+    }
+}
+set unplaced {}
+set off_row {}
+set overlaps {}
+foreach inst [concat $spares [concat {*}[dict values $ties]]] {
+    if {[$inst getPlacementStatus] ne "FIRM"} { lappend unplaced [$inst getName]; continue }
+    set box [$inst getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    set on_row 0
+    if {[dict exists $rows $y0] && $y1 - $y0 == [[$inst getMaster] getHeight]} {
+        foreach row [dict get $rows $y0] {
+            lassign $row rx0 rx1 step orient
+            if {$x0 >= $rx0 && $x1 <= $rx1 && ($x0 - $rx0) % $step == 0 && [$inst getOrient] eq $orient} { set on_row 1 }
+        }
+    }
+    if {!$on_row} { lappend off_row [$inst getName] }
+    foreach other [dict get $occupied $y0] {
+        lassign $other ox0 ox1 neighbour
+        if {$neighbour ne $inst && $ox0 < $x1 && $x0 < $ox1} { lappend overlaps [$inst getName]; break }
+    }
+    foreach macro $macros {
+        lassign $macro mx0 my0 mx1 my1
+        if {$mx0 < $x1 && $x0 < $mx1 && $my0 < $y1 && $y0 < $my1} { lappend overlaps [$inst getName] }
+    }
+}
+check {![llength $unplaced]} "every spare and tie cell is placed FIRM ([few $unplaced])"
+check {![llength $off_row]} "every spare and tie cell sits on the sites of a row, in its orientation ([few $off_row])"
+check {![llength $overlaps]} "no spare or tie cell overlaps another cell ([few $overlaps])"
+set legal [expr {![catch {check_placement} message]}]
+check {$legal} "the whole layout passes check_placement"
+
+# spread over the rows, sampled every 0.5 um on each row's centre line. The farthest distance is taken 0.25 um
+# and half a row longer, which covers the points between samples.
+set sample [expr {round(0.5 * $dbu)}]
+set half_row [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / 2}]
+set slack [expr {($sample / 2 + $half_row) / double($dbu)}]
+set lines {}
+dict for {y segments} $rows {
+    set xs {}
+    foreach segment $segments {
+        lassign $segment rx0 rx1
+        for {set x $rx0} {$x < $rx1} {incr x $sample} { lappend xs $x }
+        lappend xs $rx1
+    }
+    dict set lines [expr {$y + $half_row}] [lsort -integer $xs]
+}
+foreach {kind cell count} $spare_cells {
+    set sites [lsort -real -index 0 [lmap inst [dict get $cells_by_kind $kind] {
+        set box [$inst getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    }]]
+    set worst Inf
+    set worst_at {}
+    if {[llength $sites]} {
+        set worst 0
+        set total [llength $sites]
+        dict for {y xs} $lines {
+            set ahead {}
+            set best Inf
+            set j 0
+            foreach x $xs {
+                while {$j < $total && [lindex $sites $j 0] <= $x} {
+                    lassign [lindex $sites $j] sx sy
+                    set best [expr {min($best, abs($sy - $y) - $sx)}]
+                    incr j
+                }
+                lappend ahead [expr {$best + $x}]
+            }
+            set best Inf
+            set j [expr {$total - 1}]
+            set k [expr {[llength $xs] - 1}]
+            foreach x [lreverse $xs] {
+                while {$j >= 0 && [lindex $sites $j 0] >= $x} {
+                    lassign [lindex $sites $j] sx sy
+                    set best [expr {min($best, abs($sy - $y) + $sx)}]
+                    incr j -1
+                }
+                set distance [expr {min([lindex $ahead $k], $best - $x)}]
+                if {$distance > $worst} {
+                    set worst $distance
+                    set worst_at [format "(%.1f, %.1f)" [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+                }
+                incr k -1
+            }
+        }
+        set worst [expr {$worst / $dbu + $slack}]
+    }
+    if {[llength $sites]} {
+        set farthest [format "farthest %.1f um, at %s" $worst $worst_at]
+    } else {
+        set farthest "there is none"
+    }
+    check {$worst <= $spare_reach} [format "every point of the rows lies within %.1f um of a spare of kind %s (%s)" \
+        $spare_reach $kind $farthest]
+}
+
+puts "[expr {$failures ? "FAIL" : "PASS"}]: spare check of $stage, $failures failed"
+if {$failures} { exit 1 }
