@@ -458,7 +458,10 @@ Requests that meet on one resource
    * - a counter read in a cycle in which the counter counts
      - the read returns the value before that cycle's increment
    * - a counter write in a cycle in which the counter counts
-     - the written value is kept and the increment is lost
+     - the written value is kept and the increment is lost, also when the
+       counter holds 0xFFFFFFFF
+   * - an event of a counter that holds 0xFFFFFFFF
+     - the counter keeps 0xFFFFFFFF (release 1.0 wraps to 0)
    * - an AXI write and read accepted in the same ``axi_clk`` cycle
      - the write is performed first, so the read returns the new value
 
@@ -490,8 +493,9 @@ in the cycle of a write that clears it stays set.
    * - 0x000
      - ID
      - RO
-     - 0x564C0004
-     - 0x564C0000 + ``PIPES``
+     - 0x564C0104
+     - bits 31:16 0x564C, bits 15:8 the revision (1 in release 1.1, 0 in
+       release 1.0, which reads 0x564C0004), bits 7:0 ``PIPES``
    * - 0x004
      - STATUS
      - RO, W1C
@@ -550,6 +554,12 @@ in the cycle of a write that clears it stays set.
      - RW
      - 0
      - ``clk`` cycles
+
+Each counter adds one for each event and stops at 0xFFFFFFFF, which it keeps
+until it is written. A write loads the bytes that ``wstrb`` selects, whatever
+the count, as for the other registers. CNT_CYCLE reaches 0xFFFFFFFF after
+2^32 cycles (2.9 s at 1.475 GHz), so a profile longer than that reads as
+saturated. In release 1.0 the counters wrap from 0xFFFFFFFF to 0 instead.
 
 Busy is high while the holding register, the pipes, the memory queue or the
 load-return buffer hold anything, or a load is outstanding. The control

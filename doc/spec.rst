@@ -122,7 +122,9 @@ The event counters count a cycle in at most one of CNT_HOLD, CNT_BUSY and
 CNT_CREDIT, in that order of precedence. CNT_BUSY counts only after the
 instruction's first slot is decided. CNT_EMPTY counts an instruction's own
 empty slots, BRA's trailing slot and forced slots. Each event reaches its
-counter one cycle after the decision.
+counter one cycle after the decision. A counter that holds 0xFFFFFFFF keeps
+that value when its event comes, and a write in the same cycle as an event
+takes precedence over it. In release 1.0 the counters wrap to 0 instead.
 
 The memory queue has 16 entries. A memory group takes one credit when it is
 decided. The credit of an entry whose last handshake completes at the end of
@@ -506,3 +508,133 @@ uncertainty and 5% OCV (10% on the macros, which have only a typical view).
      - 340 ps outside, 318 ps inside
    * - AXI4-Lite
      - 610 ps outside, 746 ps inside on ``axi_clk``
+
+Spare cells
+===========
+
+Release 1.1 carries a field of spare cells for later metal-only fixes. The
+ECO places it after its own cells are legalized and before fill, in free sites
+only, and moves no cell of the release 1.0 layout. The field is a grid of
+clusters. Each cluster holds the cells below and one ``TIELOx1_ASAP7_75t_L``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - reach (um)
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 32
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 34
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 48
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 74
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 32, 33
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 34
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 51
+   * - ``mux``
+     - ``AO22x2_ASAP7_75t_L``
+     - 1
+     - 56
+   * - ``flop``
+     - ``SDFHx2_ASAP7_75t_L``
+     - 2
+     - 42
+
+The content covers what a late logic fix needs. NAND2 and NOR2 add a missing
+term, the inverters fix a polarity, AOI and OAI give an AND-OR term in one
+stage, XOR2 serves a compare or parity bit, the buffer drives a moved load and
+the flip-flops hold a new register bit or pipeline stage. NAND2, NOR2, the
+inverter and the flip-flop come twice because a fix mostly needs two of them.
+The kit has no multiplexer cell, so a mux is the AO22x2 with one of the
+inverters on its select. The inverter and the flip-flop are x2 cells because
+INVx1 and SDFHx1 reach only 30 and 27 um, and XOR2x2 has the smaller input of
+the two XOR2 sizes (0.9 against 1.5 fF).
+
+A spare's reach is the longest wire that it drives in 5% of the cycle at SS.
+The wire costs the growth of the spare's delay with the wire's capacitance, in
+the kit's LVT tables at SS with a 40 ps input slew, plus the wire's own Elmore
+delay into a 0.6 fF pin (an INVx1 input), at the kit's signal-wire figures.
+A spare at the end of its reach adds its wire, about as much again on its
+input wire, and its own delay of 10 to 45 ps to a path, about 100 ps in all.
+Of the register data inputs of release 1.0, 86% have at least 102 ps of
+setup slack at SS. A 10% share would make the same fix cost 150 to 180 ps,
+and only 63% have 150 ps. The weakest spares (NAND2x1 and AOI21x1) set the
+field's reach at 32 um.
+
+The core is cut into squares of at most 24 um, and each square that holds
+rows gets one cluster, placed as near the square's centre as its free sites
+allow. No point of the core lies farther than 22.8 um (Manhattan) from a
+centre, which leaves the rest of the reach for a cluster's offset. A spare's
+pins and obstructions keep their spacing from the routed wires over the free
+sites, so a flip-flop, which has M2 inside, can sit several um from the centre.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cycle at SS, share of the spare's own wire
+     - 678 ps, 5% (34 ps)
+   * - wire resistance and capacitance
+     - 32.3 ohm/um, 0.173 fF/um
+   * - register data inputs of release 1.0 with 102 ps of slack or more
+     - 15,446 of 17,956
+   * - reach of the field
+     - 32 um
+   * - grid
+     - 9 x 6 squares of 23.57 x 22.10 um
+   * - clusters
+     - 54
+   * - spare cells
+     - 810, and 54 tie cells (0.9% of the 91,980 cells of release 1.0)
+   * - sites in rows, free in release 1.0
+     - 22,624 um2, 8,109 um2
+   * - area of the field
+     - 119 um2
+   * - farthest cell from its centre, on the release 1.0 layout
+     - 14.1 um
+   * - farthest point of the rows from a spare of one kind, on the same layout
+     - 26.7 um
+
+Every input of a spare, a flip-flop's CLK, D, SE and SI included, is on its
+cluster's tie net, and every output is open, so an unused spare never
+switches. Spares, tie cells and tie nets are dont_touch and placed FIRM in the
+orientation of their row. They are named ``spare_<cluster>_<kind>_<copy>``,
+``spare_<cluster>_tie_low`` and, for the net, ``spare_<cluster>_low``, so that
+repair leaves them alone and the frozen comparison of sign-off can except them
+by name.
+
+A fix moves a spare's pins from the tie net to real nets in metal alone. A
+spare flip-flop takes its clock from the nearest leaf net of its domain's
+tree, ``clk`` in the core and ``axi_clk`` in the AXI front end, and from a net
+behind a clock gate only when the new register belongs to that gate's group.
+The added pin and wire must keep the leaf within the 75 ps clock-path
+transition at SS. The flip-flop has no reset pin, and both resets are
+synchronous, so a register that must be cleared gets its reset in its D
+logic. A NAND2, NOR2 or AOI of the same cluster gates the data with the
+nearest register of the last stage of its domain's reset tree (the third stage
+of the core tree, the one stage of the AXI tree), so that the new register is
+cleared on the same edge as the logic around it. SE and SI stay on the tie
+net, so the register is left out of the scan chains and loads D in the shift
+mode too.
