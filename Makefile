@@ -146,6 +146,7 @@ SIM_NETLIST := $(BUILD)/8_final.v
 SCAN := build/scan
 SIM_KIT := $(PLATFORM_DIR)/verilog/stdcell
 SIM_MACROS := sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+SCAN_BENCH ?= tb/scan
 include tools/sim.mk
 
 .PHONY: check-scan check-scan-bad check-xprop check-xprop-bad
@@ -166,8 +167,8 @@ define shift_chains
 mkdir -p $(2) && rm -f $(2)/chains.svh; \
 tclsh scripts/scan_trace.tcl $(1) $(2)/chains.svh $(SCAN)/models/*.v $(SIM_MACROS) > $(2)/trace.log 2>&1; traced=$$?; \
 cat $(2)/trace.log; \
-printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) tb/scan/vlane_scan_tb.sv > $(2)/shift.f; \
-$(call simulate_netlist,vlane_scan_tb,$(2)/shift.f,tb/scan $(2),$(2)/shift.log); shifted=$$?; \
+printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) $(SCAN_BENCH)/vlane_scan_tb.sv > $(2)/shift.f; \
+$(call simulate_netlist,vlane_scan_tb,$(2)/shift.f,$(SCAN_BENCH) $(2),$(2)/shift.log); shifted=$$?; \
 grep -E '^(chain|FAIL|PASS)' $(2)/shift.log; \
 test $$traced -eq 0 && test $$shifted -eq 0 && grep -q '^PASS' $(2)/shift.log
 endef
@@ -175,8 +176,8 @@ endef
 # $(call run_from_x,netlist,folder): reset from X at the minimum lengths, a little traffic, no control output unknown
 define run_from_x
 mkdir -p $(2); \
-printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) tb/scan/vlane_xprop_tb.sv > $(2)/xprop.f; \
-$(call simulate_netlist,vlane_xprop_tb,$(2)/xprop.f,tb/scan,$(2)/xprop.log); status=$$?; \
+printf '%s\n' $(SCAN)/models/*.v $(SIM_MACROS) $(1) $(SCAN_BENCH)/vlane_xprop_tb.sv > $(2)/xprop.f; \
+$(call simulate_netlist,vlane_xprop_tb,$(2)/xprop.f,$(SCAN_BENCH),$(2)/xprop.log); status=$$?; \
 grep -E '^(ID|vote|no |FAIL|PASS)|unknown| is [xz]' $(2)/xprop.log; \
 test $$status -eq 0 && grep -q '^PASS' $(2)/xprop.log
 endef

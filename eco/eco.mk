@@ -40,7 +40,7 @@ signoff-eco:
 
 # the ECO's layout alone, to its GDS, on release 1.0's layout as it stands, and any other target of the
 # ECO's build folder as eco-step-TARGET (eco-step-handoff, eco-step-check-spares)
-ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 BUILD=$(ECO) SCAN=$(ECO)/scan SIGNOFF_NAME=$(TOP)_eco \
+ECO_MAKE = $(MAKE) --no-print-directory ECO_LAYOUT=1 BUILD=$(ECO) SCAN=$(ECO)/scan SCAN_BENCH=$(ECO_SRC)/tb/scan SIGNOFF_NAME=$(TOP)_eco \
     DESIGN_FILES="$(ECO_DESIGN_FILES)"
 .PHONY: eco-layout
 eco-layout: eco-src

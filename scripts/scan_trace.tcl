@@ -4,7 +4,11 @@ source [file dirname [info script]]/netlist_graph.tcl
 read_model_outputs $models
 read_netlist $netlist
 
-set flops [llength [lsearch -all -glob [lmap name [array names cell] { set cell($name) }] SDF*]]
+# spare flops of an ECO's spare field stand outside the chains until a fix uses them
+set flops [llength [lmap name [array names cell] {
+    if {![string match SDF* $cell($name)] || [string match spare_* $name]} continue
+    set name
+}]]
 if {!$flops} { puts "FAIL: no scan flops in $netlist"; exit 1 }
 if {![info exists width(scan_out)]} { puts "FAIL: no port scan_out in $netlist"; exit 1 }
 set chains $width(scan_out)
