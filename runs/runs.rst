@@ -245,3 +245,53 @@ First full pass, and those of the closure in the record Closure.
      - 91,980
      - 14,383
      - release 1.0
+   * - unclone again, for the clone tables' paths (four threads)
+     - GDS
+     - +11.0
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 92,589
+     - 14,206
+     - cloning before and after
+   * - ECO 1.1, new cells legalized only
+     - detailed route, stopped
+     -
+     -
+     -
+     - 779
+     - 3,700
+     -
+     -
+     - ECO 1.1
+   * - ECO 1.1, new cells spread, cones on the leaves
+     - detailed route
+     - -80.3
+     - -6,672.7
+     - +9.4
+     - 0
+     - 0
+     -
+     -
+     - ECO 1.1
+   * - ECO 1.1, leaf buffers, repair to 0 ps
+     - GDS
+     - +2.9
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - ECO 1.1
+   * - ECO 1.1, repair to 10 ps, record run of a3d83f3
+     - GDS, sign-off, hand-off
+     - +10.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - ECO 1.1

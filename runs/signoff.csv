@@ -18,3 +18,22 @@ vlane,synth_cells,80220
 vlane,timed_endpoints,95632
 vlane,wire_length_um,733489
 vlane,writeback_latency_spread,0
+vlane_eco,bench_full_issue_cycles,8
+vlane_eco,bench_load_issue_cycles,8
+vlane_eco,bench_mixed_issue_cycles,8
+vlane_eco,bench_store_issue_cycles,8
+vlane_eco,bench_writeback_latency_max,10
+vlane_eco,bench_writeback_latency_min,10
+vlane_eco,cell_area_um2,14540.9
+vlane_eco,core_area_um2,28119.7
+vlane_eco,die_area_um2,28868.9
+vlane_eco,excepted_endpoints,0
+vlane_eco,exceptions,1
+vlane_eco,hold_slack_ns,0.009416
+vlane_eco,period_ns,0.678
+vlane_eco,power_mw,165.374
+vlane_eco,setup_slack_ns,0.011732
+vlane_eco,synth_cells,78463
+vlane_eco,timed_endpoints,95632
+vlane_eco,wire_length_um,737140
+vlane_eco,writeback_latency_spread,0
