@@ -8,6 +8,10 @@ place, power, clock, route and time it. The ports and their behaviour are in
 the interface document (vlane interface), and the design behind them in the
 specification (vlane specification).
 
+The sections up to Estimates describe release 1.0. Release 1.1, a functional
+ECO on the release 1.0 layout, keeps them except where its own section below
+says otherwise.
+
 Hand-off views
 ==============
 
@@ -353,3 +357,195 @@ that passes through a macro is therefore an estimate: the slow and fast
 timing models' arcs into and out of the macros (timed on the typical view
 with a 10% derate), the block's power and its static drop. The GDS holds
 no layout inside the macros.
+
+Release 1.1
+===========
+
+Release 1.1 is a functional ECO on the routed layout of release 1.0. It
+changes the event counters and the ID register, and adds a field of spare
+cells. The outline, the pins, the abstract and the port constraints are those
+of release 1.0. The ECO's layout is built in ``build/vlane_eco``, and ``make
+eco-step-handoff`` gathers its hand-off set, with the files listed in
+Hand-off views, in ``build/vlane_eco/handoff``. ``make signoff-eco`` rebuilds
+release 1.0's layout, the ECO on it and the ECO's sign-off.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - release 1.0
+     - release 1.1
+   * - ID (0x000)
+     - 0x564C0004
+     - 0x564C0104
+   * - an event of a counter that holds 0xFFFFFFFF
+     - the counter wraps to 0
+     - the counter keeps 0xFFFFFFFF
+
+Bits 15:8 of ID hold the revision, 0 in release 1.0 and 1 in release 1.1, so
+that software can tell the two apart. Bits 31:16 (0x564C) and bits 7:0
+(``PIPES`` = 4) are unchanged. The eight event counters, CNT_INSTR to
+CNT_CYCLE, saturate at 0xFFFFFFFF and keep that value until they are
+written. A write still loads the written value, and a read or a write in a
+cycle in which the counter counts behaves as in release 1.0 (vlane interface,
+Requests that meet on one resource).
+
+Views
+-----
+
+The ECO changes logic inside the block, so the timing models, the netlist,
+the parasitics and the GDS are new, and the cluster must take all of them
+from the release 1.1 set. The pins and the abstract are those of release
+1.0. ``make eco-step-compare-abstract`` compares the two abstracts as the
+cluster reads them (the macro's class, size, origin and site, every pin's
+direction, use and port shapes, and every obstruction) and found no
+difference in 684 pins, 722 pin shapes and 2,923 obstructions.
+
+.. list-table:: Model figures of release 1.1 (ps), as in Hand-off views
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` to ``msk_valid``
+     - ``clk`` to ``iss_ready``
+     - ``iss_valid`` setup
+     - ``iss_valid`` hold
+   * - slow
+     - 417.0
+     - 386.0
+     - 87.3
+     - 154.9
+   * - typical
+     - 308.9
+     - 288.5
+     - 42.5
+     - 122.9
+   * - fast
+     - 247.8
+     - 233.5
+     - 28.2
+     - 108.0
+
+The model figures are read from the views that ``make eco-step-views``
+writes from the ECO's final layout. The block figures of release 1.1 are
+from the ECO's record run (runs, ECO 1.1), its sign-off and its clock
+report.
+
+.. list-table:: Block figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - standard cells
+     - 91,980
+     - 93,385
+   * - standard-cell area
+     - 14,383 um2
+     - 14,541 um2
+   * - worst setup slack, ``func``, slow
+     - 13.1 ps
+     - 11.7 ps
+   * - worst hold slack, ``func`` and ``shift``, fast
+     - 9.4 ps
+     - 9.4 ps
+   * - worst setup slack, ``func``, typical and fast
+     - 101.8 ps, 149.2 ps
+     - 101.8 ps, 149.0 ps
+   * - worst setup slack, ``shift``, slow
+     - 2.6 ns
+     - 2.61 ns
+   * - mean clock insertion delay, ``clk`` and ``axi_clk`` at SS
+     - 262.5 ps, 266.4 ps
+     - 262.5 ps, 266.4 ps
+   * - worst clock-path transition at SS
+     - 60.9 ps
+     - 60.9 ps
+   * - static drop, worst of VDD and VSS
+     - 1.20%
+     - 1.20%
+   * - power at the sign-off workload
+     - 165.4 mW
+     - 165.4 mW
+
+The cell counts are those of each release's final layout report. Release
+1.1 removes 1,429 cells of the changed logic and adds 1,906 cells in its
+place, 64 repair buffers and the 864 cells of the spare field.
+
+Spare cells
+-----------
+
+The spare field serves later metal-only fixes (vlane specification, Spare
+cells). It has 54 clusters, one in each square of a 9 x 6 grid of 23.57 x
+22.10 um over the core, each placed as near the centre of its square as the
+free sites allow. The weakest spare drives 32 um of wire in 5% of the cycle
+at SS, and no point of the core is farther than 22.8 um (Manhattan) from a
+cluster's centre. Every cluster holds the cells below, 810 spare cells and 54 tie cells
+in all, on 119 um2. ``runs/eco_1_1_spares.png`` shows the field on the ECO
+layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - per cluster
+     - in the field
+   * - ``nand2``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - 108
+   * - ``nor2``
+     - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - 108
+   * - ``inv``
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 108
+   * - ``buf``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 54
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1_ASAP7_75t_L``, ``OAI21x1_ASAP7_75t_L``
+     - 1 each
+     - 54 each
+   * - ``aoi22``, ``oai22``
+     - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - 54 each
+   * - ``xor2``
+     - ``XOR2x2_ASAP7_75t_L``
+     - 1
+     - 54
+   * - ``mux``
+     - ``AO22x2_ASAP7_75t_L``
+     - 1
+     - 54
+   * - ``flop``
+     - ``SDFHx2_ASAP7_75t_L``
+     - 2
+     - 108
+   * - tie cell
+     - ``TIELOx1_ASAP7_75t_L``
+     - 1
+     - 54
+
+Every input of a spare, a flip-flop's CLK, D, SE and SI included, is on its
+cluster's tie net, which the tie cell holds low, and every output is open.
+An unused spare therefore never switches. Spares, tie cells and tie nets are
+dont_touch and are named ``spare_<cluster>_<kind>_<copy>``,
+``spare_<cluster>_tie_low`` and ``spare_<cluster>_low``. The hand-off
+netlist contains them, so a netlist check in the cluster finds 810 cells with
+open outputs, which are intended.
+
+A later fix uses a spare by moving its pins from the tie net to the nets of
+the fix in metal alone, so that the base layers stay those of release 1.1. A spare flip-flop takes its clock from the
+nearest leaf net of its domain's tree. It has no reset pin, so a register
+that must be cleared gets its reset through a gate of the same cluster in
+its D logic. Its SE and SI stay on the tie net, so the new register is
+outside the scan chains. Such a fix keeps the outline and the pins and comes
+with new timing models, netlist, parasitics and GDS.
