@@ -31,10 +31,10 @@ $(ECO_SRC)/design.json: $(ECO)/sums/src.sum
 	    bench["inc"] = [folder + "/" + name for name in bench["inc"]]; bench["plusargs"] += sys.argv[3:]; \
 	    json.dump(design, open(sys.argv[2], "w"), indent=2)' $(ECO_SRC) $@ $(ECO_TESTS)
 
-# Release 1.0's layout is made from the committed files, then the ECO on it and the ECO's sign-off with the
-# project's own checks. SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
+# Release 1.0's layout and abstract are made from the committed files, then the ECO on it and the ECO's
+# sign-off with the project's own checks. SIGNOFF_ARGS=--record renews the ECO's rows of runs/signoff.csv.
 signoff-eco:
-	@$(MAKE) --no-print-directory gds
+	@$(MAKE) --no-print-directory gds views
 	@$(MAKE) --no-print-directory eco-src
 	@$(ECO_MAKE) signoff
 
@@ -48,6 +48,9 @@ eco-layout: eco-src
 
 eco-step-%: eco-src
 	@$(ECO_MAKE) $*
+
+# the abstract comparison reads release 1.0's abstract as well
+eco-step-compare-abstract eco-step-compare-abstract-bad: views
 else
 # every spare with its inputs tied and its outputs open, in the counts and spread of the specification, and the
 # same check on a field with a spare's output on a net, an input untied, a spare free to touch and a cluster gone

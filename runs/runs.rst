@@ -295,3 +295,13 @@ First full pass, and those of the closure in the record Closure.
      - 93,385
      - 14,541
      - ECO 1.1
+   * - release 1.1, first run, clean checkout of c51c50b
+     - GDS, sign-off, hand-off
+     - +10.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - release 1.1
