@@ -305,3 +305,13 @@ First full pass, and those of the closure in the record Closure.
      - 93,385
      - 14,541
      - release 1.1
+   * - release 1.1, clean checkout of b4af17a
+     - GDS, sign-off, hand-off
+     - +10.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - release 1.1
