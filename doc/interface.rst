@@ -493,15 +493,15 @@ in the cycle of a write that clears it stays set.
    * - 0x000
      - ID
      - RO
-     - 0x564C0104
-     - bits 31:16 0x564C, bits 15:8 the revision (1 in release 1.1, 0 in
-       release 1.0, which reads 0x564C0004), bits 7:0 ``PIPES``
+     - 0x564C0204
+     - bits 31:16 0x564C, bits 15:8 the revision, bits 7:0 ``PIPES``. The
+       revision is 2 in release 1.2, 1 in release 1.1 (0x564C0104) and 0 in
+       release 1.0 (0x564C0004).
    * - 0x004
      - STATUS
      - RO, W1C
      - 0
-     - bits 7:0 stack overflow per warp, 15:8 stack underflow per warp, 23:16
-       join token mismatch per warp (write 1 to clear), bit 24 busy (RO)
+     - flags and busy, given in the STATUS table below
    * - 0x010 + 4w
      - TEN[w]
      - RW
@@ -555,11 +555,52 @@ in the cycle of a write that clears it stays set.
      - 0
      - ``clk`` cycles
 
+.. list-table:: STATUS
+   :header-rows: 1
+
+   * - bits
+     - access
+     - reset
+     - content
+   * - 7:0
+     - W1C
+     - 0
+     - stack overflow of warp w in bit w
+   * - 15:8
+     - W1C
+     - 0
+     - stack underflow of warp w in bit 8 + w
+   * - 23:16
+     - W1C
+     - 0
+     - join token mismatch of warp w in bit 16 + w
+   * - 24
+     - RO
+     - 0
+     - busy
+   * - 25
+     - W1C
+     - 0
+     - SAT, a counter has held 0xFFFFFFFF. From release 1.2. In releases
+       1.0 and 1.1 the bit reads 0 and writes to it are ignored.
+   * - 31:26
+     - RO
+     - 0
+     - reserved, read as 0
+
 Each counter adds one for each event and stops at 0xFFFFFFFF, which it keeps
 until it is written. A write loads the bytes that ``wstrb`` selects, whatever
 the count, as for the other registers. CNT_CYCLE reaches 0xFFFFFFFF after
 2^32 cycles (2.9 s at 1.475 GHz), so a profile longer than that reads as
 saturated. In release 1.0 the counters wrap from 0xFFFFFFFF to 0 instead.
+
+SAT is set at the end of every cycle in which one of the eight counters holds
+0xFFFFFFFF, whether the counter counted up to that value or was written with
+it. A counter that first holds 0xFFFFFFFF in cycle c makes SAT read 1 from
+cycle c + 1, and one read of STATUS then shows that a profile overran. Writing
+1 to bit 25 with ``wstrb[3]`` high clears SAT. By the rule for STATUS bits
+above, SAT stays 1 when a counter still holds 0xFFFFFFFF in the cycle of that
+write, so software rewrites the counter before it clears SAT.
 
 Busy is high while the holding register, the pipes, the memory queue or the
 load-return buffer hold anything, or a load is outstanding. The control

@@ -125,6 +125,9 @@ empty slots, BRA's trailing slot and forced slots. Each event reaches its
 counter one cycle after the decision. A counter that holds 0xFFFFFFFF keeps
 that value when its event comes, and a write in the same cycle as an event
 takes precedence over it. In release 1.0 the counters wrap to 0 instead.
+From release 1.2, STATUS bit 25 (SAT) records that a counter has held
+0xFFFFFFFF, so that one read shows whether a profile overran (vlane
+interface, Control and status registers).
 
 The memory queue has 16 entries. A memory group takes one credit when it is
 decided. The credit of an entry whose last handshake completes at the end of
@@ -632,9 +635,18 @@ behind a clock gate only when the new register belongs to that gate's group.
 The added pin and wire must keep the leaf within the 75 ps clock-path
 transition at SS. The flip-flop has no reset pin, and both resets are
 synchronous, so a register that must be cleared gets its reset in its D
-logic. A NAND2, NOR2 or AOI of the same cluster gates the data with the
-nearest register of the last stage of its domain's reset tree (the third stage
-of the core tree, the one stage of the AXI tree), so that the new register is
+logic. Spare gates of that logic take the reset from a nearby net of the
+last stage of its domain's reset tree (the third stage of the core tree, the
+one stage of the AXI tree), so that the new register is
 cleared on the same edge as the logic around it. SE and SI stay on the tie
 net, so the register is left out of the scan chains and loads D in the shift
 mode too.
+
+Release 1.2 is such a fix, made in metal alone on the release 1.1 layout. It
+adds the SAT bit of STATUS and changes the ID's revision, and no cell is
+added, moved or resized. Spare gates take their pins off the tie nets and onto
+signal nets to form the SAT logic and its read path, and a few input pins of
+the existing read-data logic are moved to other nets. SAT is held in a spare
+flip-flop that is clocked from the nearest ``clk`` leaf net and cleared
+through the spare gates of its D logic. Its SE and SI stay on the tie net,
+which keeps SAT out of the scan chains.
