@@ -213,11 +213,11 @@ proofs:
 
 # continuous integration, in order, to the first failure
 CHECK := build/check
-# function checks
+# function checks, and the benches of releases 1.1 and 1.2 (eco/eco_1_2.mk)
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
 # layout that the check builds, to the merged GDS
 CHECK_LAYOUT := gds
-CHECK_STEPS := check-function $(CHECK_LAYOUT) check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
+CHECK_STEPS := check-function bench-eco bench-eco-1-2 $(CHECK_LAYOUT) check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
     check-scan check-scan-bad check-xprop check-xprop-bad
 
 # $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1
@@ -259,6 +259,8 @@ check-early: $(BUILD)/5_place.def
 # an ECO's layout takes the place of the flow's stages after routing (eco/stages.mk)
 ifeq ($(ECO_LAYOUT),)
 include flow/stages.mk
+else ifeq ($(ECO_LAYOUT),1.2)
+include eco/stages_1_2.mk
 else
 include eco/stages.mk
 endif
@@ -313,3 +315,5 @@ include runs/cloning/cloning.mk
 
 # release 1.1: the functional ECO on the release 1.0 layout
 include eco/eco.mk
+# release 1.2: the metal-only fix on the release 1.1 layout
+include eco/eco_1_2.mk

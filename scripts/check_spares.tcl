@@ -102,10 +102,91 @@ check {![llength $bad_ties]} \
 set orphans [lmap cluster [dict keys $ties] { if {[dict exists $clusters $cluster]} continue; set cluster }]
 check {![llength $orphans]} "no tie cell without a cluster ([few $orphans])"
 
+# spares and rewired pins of a fix file
+set fix ""
+if {[info exists ::env(SPARE_FIX)]} { set fix $::env(SPARE_FIX) }
+set used {}
+if {$fix ne ""} {
+    set lines {}
+    set unparsed {}
+    if {[catch {open $fix} channel]} {
+        lappend unparsed "unreadable"
+    } else {
+        set lines [split [read $channel] \n]
+        close $channel
+    }
+    set strangers {}
+    set rewired {}
+    set number 0
+    foreach line $lines {
+        incr number
+        set fields [regexp -all -inline {\S+} $line]
+        if {![llength $fields] || [string match #* [lindex $fields 0]]} continue
+        if {[llength $fields] != 6 || [lindex $fields 0] ni {spare rewire}} { lappend unparsed $number; continue }
+        if {[lindex $fields 0] eq "rewire"} {
+            lassign $fields - name cell pin old_net new_net
+            set inst [$block findInst $name]
+            set term NULL
+            if {$inst ne "NULL" && [[$inst getMaster] getName] eq $cell} { set term [$inst findITerm $pin] }
+            if {$term eq "NULL" || [[$term getMTerm] getIoType] ne "INPUT" || [$term getNet] eq "NULL"
+                    || [[$term getNet] getName] ne $new_net} {
+                lappend rewired $name/$pin
+            }
+            continue
+        }
+        lassign $fields - cluster name cell pin net
+        set inst [$block findInst $name]
+        if {![string is digit -strict $cluster] || $inst eq "NULL" || $inst ni $spares
+                || ![regexp "^${spare_prefix}_${cluster}_\[a-z0-9\]+_\\d+\$" $name]
+                || [[$inst getMaster] getName] ne $cell || [$inst findITerm $pin] eq "NULL"} {
+            lappend strangers $name/$pin
+        } elseif {[dict exists $used $name $pin] && [dict get $used $name $pin] ne $net} {
+            lappend unparsed $number
+        } else {
+            dict set used $name $pin $net
+        }
+    }
+    check {![llength $unparsed]} "the fix file $fix is read and every line parsed ([few $unparsed])"
+    check {![llength $strangers]} \
+        "every spare that the fix names is a spare of its cluster, with the cell and pin given ([few $strangers])"
+    check {![llength $rewired]} \
+        "every pin that the fix rewires is an input of the cell given and on its new net ([few $rewired])"
+
+    # used spares on their nets, off the tie nets
+    set tie_nets [lmap tie [dict values $tie_of] { [$tie findITerm $tie_pin] getNet }]
+    set unlisted {}
+    set misplaced {}
+    set tied {}
+    dict for {name pins} $used {
+        set inst [$block findInst $name]
+        regexp "^${spare_prefix}_(\\d+)_(\[a-z0-9\]+)_" $name -> cluster kind
+        foreach term [$inst getITerms] {
+            set mterm [$term getMTerm]
+            if {[$mterm getSigType] in {POWER GROUND}} continue
+            set pin [$mterm getName]
+            set net [$term getNet]
+            if {![dict exists $pins $pin]} {
+                lappend unlisted $name/$pin
+            } elseif {$net eq "NULL" || [$net getName] ne [dict get $pins $pin]} {
+                lappend misplaced $name/$pin
+            }
+            if {$net eq "NULL" || ($net ni $tie_nets && ![string match ${spare_prefix}_*_low [$net getName]])} continue
+            if {$kind ne "flop" || $pin ni {SE SI} || [$net getName] ne "${spare_prefix}_${cluster}_low"} {
+                lappend tied $name/$pin
+            }
+        }
+    }
+    check {![llength $unlisted]} "the fix gives every signal pin of each spare that it uses ([few $unlisted])"
+    check {![llength $misplaced]} "every pin of a used spare is on the net that the fix gives ([few $misplaced])"
+    check {![llength $tied]} \
+        "no pin of a used spare is on a tie net, except a flop's SE and SI on its own cluster's ([few $tied])"
+}
+
 # inputs on the tie net, outputs open
 set untied {}
 set driven {}
 foreach inst $spares {
+    if {[dict exists $used [$inst getName]]} continue
     regexp "^${spare_prefix}_(\\d+)_" [$inst getName] -> cluster
     set tie_net NULL
     if {[dict exists $tie_of $cluster]} { set tie_net [[[dict get $tie_of $cluster] findITerm $tie_pin] getNet] }
@@ -120,8 +201,21 @@ foreach inst $spares {
         }
     }
 }
-check {![llength $untied]} "every spare input is on its cluster's tie net ([few $untied])"
-check {![llength $driven]} "every spare output is open ([few $driven])"
+set unused ""
+if {$fix ne ""} { set unused ", but those that the fix uses" }
+check {![llength $untied]} "every spare input is on its cluster's tie net$unused ([few $untied])"
+check {![llength $driven]} "every spare output is open$unused ([few $driven])"
+
+# field left after the fix
+if {$fix ne ""} {
+    foreach {kind cell count} $spare_cells {
+        set taken [llength [lsearch -all -regexp [dict keys $used] "^${spare_prefix}_\\d+_${kind}_"]]
+        set total [llength [dict get $cells_by_kind $kind]]
+        puts [format "left  %-5s %3d of %3d, %d used" $kind [expr {$total - $taken}] $total $taken]
+    }
+    set touched [lsort -unique -integer [lmap name [dict keys $used] { regexp -inline -- {\d+} $name }]]
+    puts "left  [dict size $used] spares used in [llength $touched] of [dict size $clusters] clusters ([few $touched])"
+}
 
 # dont_touch
 set loose {}
