@@ -74,6 +74,12 @@ ifeq ($(ECO_LAYOUT),1.2)
 # the spare check of release 1.1 (eco/eco.mk) reads the fix file here, and the same check refuses a used spare with
 # a pin left on its tie net and an unused spare with a pin on a signal net
 export SPARE_FIX := eco/fix_1_2.txt
+
+# the spares that the fix uses and the wires of its nets, on its final layout, for the run records
+.PHONY: spare-picture-1-2
+spare-picture-1-2: $(BUILD)/final.def $(SPARE_FIX) scripts/spare_picture.py scripts/unit_picture.py
+	python3 scripts/spare_picture.py --def $(BUILD)/final.def --start-def $(ECO_START)/final.def \
+	    --lef-dir $(PLATFORM_DIR)/lef --fix $(SPARE_FIX) --out runs/eco_1_2_spares.png
 .PHONY: check-spares-fix-bad check-spares-fix-bad-tied check-spares-fix-bad-signal
 check-spares-fix-bad: check-spares-fix-bad-tied check-spares-fix-bad-signal
 check-spares-fix-bad-tied: SPARE_FAULT := no pin of a used spare is on a tie net
@@ -89,4 +95,14 @@ check-spares-fix-bad-tied check-spares-fix-bad-signal: check-spares-fix-bad-%: $
 SIGNOFF_OWN += check-spares-fix-bad fix-nets fix-nets-bad
 HANDOFF_SETTINGS += eco/rtl_1_2.patch eco/bench_1_2.patch $(SPARE_FIX) eco/fix_1_2_nets.sv eco/eco_1_2.mk eco/stages_1_2.mk \
     $(wildcard flow/fix_*.tcl) scripts/fix_cones.py tools/fix.mk tools/fix/nets.yaml signoff/$(TOP)_eco_1_2.toml
+endif
+
+ifeq ($(ECO_LAYOUT),)
+# the thinnest setup path of release 1.0, scan_en into bank 1's first macro, compared stage by stage between
+# releases 1.0 and 1.1 and between 1.1 and 1.2 (run record ECO 1.2, The scan_en path)
+.PHONY: compare-scan-en
+compare-scan-en:
+	scripts/path_compare/compare.sh build/$(TOP) $(ECO) build/path_compare/release_1_0_1_1 | tail -n 1
+	CHANGED_NETS=$(ECO12)/10_1_fix_nets.txt scripts/path_compare/compare.sh $(ECO) $(ECO12) \
+	    build/path_compare/release_1_1_1_2 | tail -n 1
 endif

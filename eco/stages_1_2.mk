@@ -16,7 +16,7 @@ GDS_EMPTY := fakeregfile_*
 fix: $(BUILD)/10_1_fix.odb
 route: $(BUILD)/10_2_route.odb
 final: $(BUILD)/8_final.odb $(REPORTS)/8_final_summary.txt
-gds: $(BUILD)/final.gds $(REPORTS)/8_final_summary.txt
+gds: $(BUILD)/final.gds $(REPORTS)/8_final_summary.txt $(BUILD)/1_synth.v
 
 # the fix file's pins moved on release 1.1's layout, no cell added, moved or changed
 $(SUMS)/10_1_fix.sum: $(ECO_START)/8_final.odb $(FIX) flow/fix_apply.tcl flow/eco_settings.tcl $(FLOW_COMMON)
@@ -63,3 +63,9 @@ fix-nets-bad: $(ECO_START)/8_final.v
 	then echo "the net proof passed a wrong expression"; exit 1; \
 	elif grep -q 'Verdict: NOT-EQUIVALENT' $(BUILD)/fix_nets_bad/run.log; then echo "the net proof failed on the bad case, as it must"; \
 	else tail -n 5 $(BUILD)/fix_nets_bad/run.log; echo "the net proof stopped without a verdict"; exit 1; fi
+
+# the SAT register's data input and read path at SS and FF, for the run record
+.PHONY: fix-paths
+fix-paths: $(BUILD)/8_final.odb $(BUILD)/final.spef
+	@$(call lay_out,scripts/fix_paths.tcl,$(BUILD)/logs/fix_paths.log); status=$$?; \
+	grep -E '^(Startpoint|Endpoint|Corner|Path Type)|slack' $(BUILD)/logs/fix_paths.log; exit $$status
