@@ -9,8 +9,9 @@ the interface document (vlane interface), and the design behind them in the
 specification (vlane specification).
 
 The sections up to Estimates describe release 1.0. Release 1.1, a functional
-ECO on the release 1.0 layout, keeps them except where its own section below
-says otherwise.
+ECO on the release 1.0 layout, and release 1.2, a metal-only fix on the
+release 1.1 layout, keep them except where their own sections below say
+otherwise.
 
 Hand-off views
 ==============
@@ -549,3 +550,128 @@ that must be cleared gets its reset through a gate of the same cluster in
 its D logic. Its SE and SI stay on the tie net, so the new register is
 outside the scan chains. Such a fix keeps the outline and the pins and comes
 with new timing models, netlist, parasitics and GDS.
+
+Release 1.2
+===========
+
+Release 1.2 is a metal-only fix on the routed layout of release 1.1. It adds
+STATUS bit 25 (SAT) and moves the ID's revision to 2, with 15 spare cells of
+release 1.1 rewired in metal and via layers. No cell is added, removed,
+moved or resized, and the fill is unchanged, so the base layers are those
+of release 1.1. The outline, the pins and the abstract are unchanged. The
+fix is built in ``build/vlane_eco_1_2``, ``make eco-1-2-step-handoff``
+gathers its hand-off set there, and ``make signoff-eco-1-2`` rebuilds
+releases 1.0 and 1.1, the fix and its sign-off.
+
+Function
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - behaviour
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - ID (0x000)
+     - 0x564C0004
+     - 0x564C0104
+     - 0x564C0204
+   * - STATUS bit 25
+     - reads 0
+     - reads 0
+     - SAT, set while a counter holds 0xFFFFFFFF, write 1 to clear
+
+SAT is set at every ``clk`` edge at which one of the eight event counters
+holds 0xFFFFFFFF and reads 1 from the next cycle. Writing 1 to bit 25 with
+byte strobe 3 clears it, but a counter that still holds 0xFFFFFFFF sets it
+again, so software rewrites the counter and then clears SAT. A core reset
+clears SAT, and an AXI reset leaves it (vlane interface, Control and status
+registers).
+
+Masks and views
+---------------
+
+The fix changes 13 masks: M1 to M7 and the vias V1 to V6. M8, M9, V7, V8 and
+every base layer are those of release 1.1, and no wire of the fix lies on a
+reserved M7 track. The timing models, the netlist, the parasitics and the
+GDS are new, and the cluster must take all of them from the release 1.2 set.
+``make eco-1-2-step-compare-abstract`` found the abstract equal to release
+1.1's, with no difference in 684 pins, 722 pin shapes and 2,923
+obstructions; the two files are byte for byte the same.
+
+.. list-table:: Model figures of release 1.2 (ps), as in Hand-off views
+   :header-rows: 1
+
+   * - corner
+     - ``clk`` to ``msk_valid``
+     - ``clk`` to ``iss_ready``
+     - ``iss_valid`` setup
+     - ``iss_valid`` hold
+   * - slow
+     - 417.0
+     - 385.9
+     - 87.3
+     - 155.4
+   * - typical
+     - 308.9
+     - 288.5
+     - 42.5
+     - 123.5
+   * - fast
+     - 247.8
+     - 233.5
+     - 28.3
+     - 108.2
+
+The model figures are read from the views that ``make eco-1-2-step-views``
+writes from the fix's final layout; they move by at most 0.6 ps against
+release 1.1, because the new clock sink shifts the mean clock arrival that
+the port budgets refer to. The block figures are from the fix's record run
+(runs, ECO 1.2).
+
+.. list-table:: Block figures
+   :header-rows: 1
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - standard cells, standard-cell area
+     - 93,385, 14,541 um2
+     - the same cells
+   * - worst setup slack, ``func``, slow
+     - 11.7 ps
+     - 5.3 ps, an event counter's incrementer
+   * - worst hold slack, ``func`` and ``shift``, fast
+     - 9.4 ps
+     - 9.4 ps
+   * - worst setup slack, ``func``, typical and fast
+     - 101.8 ps, 149.0 ps
+     - 102.1 ps, 149.2 ps
+   * - worst setup slack, ``shift``, slow
+     - 2.61 ns
+     - 2.61 ns
+   * - mean clock insertion delay, ``clk`` and ``axi_clk`` at SS
+     - 262.5 ps, 266.4 ps
+     - 262.5 ps, 266.4 ps
+   * - worst clock-path transition at SS
+     - 60.9 ps
+     - 60.9 ps
+   * - static drop, worst of VDD and VSS
+     - 1.20%
+     - 1.20%
+   * - power at the sign-off workload
+     - 165.4 mW
+     - 165.4 mW
+
+Spare field left
+----------------
+
+The fix uses 15 spares in clusters 27, 36 and 45: four NAND2, two NOR2, two
+each of OAI21, AOI22, OAI22 and AO22, and one flip-flop, which holds SAT.
+795 spares are left, 51 clusters whole. The SAT register is clocked from
+``clknet_leaf_62_clk`` and is outside the scan chains, so a scan pattern
+neither loads nor observes it, and it loads its D input in the shift mode
+too. The hand-off netlist shows the two release 1.1 cells that the fix left
+without a load (``_133246_`` and ``eco_cell_512``) and the 795 spares with
+open outputs.

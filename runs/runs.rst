@@ -315,3 +315,23 @@ First full pass, and those of the closure in the record Closure.
      - 93,385
      - 14,541
      - release 1.1
+   * - ECO 1.2, counters 2 and 3 gate in cluster 37
+     - GDS
+     - -1.9
+     - -2.2
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - ECO 1.2
+   * - ECO 1.2, gate in cluster 36, SAT in cluster 45
+     - GDS, sign-off, hand-off
+     - +5.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - ECO 1.2

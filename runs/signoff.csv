@@ -37,3 +37,22 @@ vlane_eco,synth_cells,78463
 vlane_eco,timed_endpoints,95632
 vlane_eco,wire_length_um,737140
 vlane_eco,writeback_latency_spread,0
+vlane_eco_1_2,bench_full_issue_cycles,8
+vlane_eco_1_2,bench_load_issue_cycles,8
+vlane_eco_1_2,bench_mixed_issue_cycles,8
+vlane_eco_1_2,bench_store_issue_cycles,8
+vlane_eco_1_2,bench_writeback_latency_max,10
+vlane_eco_1_2,bench_writeback_latency_min,10
+vlane_eco_1_2,cell_area_um2,14540.9
+vlane_eco_1_2,core_area_um2,28119.7
+vlane_eco_1_2,die_area_um2,28868.9
+vlane_eco_1_2,excepted_endpoints,0
+vlane_eco_1_2,exceptions,1
+vlane_eco_1_2,hold_slack_ns,0.009416
+vlane_eco_1_2,period_ns,0.678
+vlane_eco_1_2,power_mw,165.377
+vlane_eco_1_2,setup_slack_ns,0.005284
+vlane_eco_1_2,synth_cells,80027
+vlane_eco_1_2,timed_endpoints,95634
+vlane_eco_1_2,wire_length_um,737560
+vlane_eco_1_2,writeback_latency_spread,0
