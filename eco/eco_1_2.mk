@@ -59,13 +59,13 @@ bench-eco-1-2: eco-1-2-src
 	    echo $$? > $(CHECK)/bench_eco_1_2.status; } 2>&1 | tee $(CHECK)/bench_eco_1_2.log
 	$(call judge_signoff,bench_eco_1_2)
 
-# Release 1.0's layout, release 1.1's ECO on it with its abstract, and release 1.2's fix on that, then the fix's
+# Release 1.0's layout, release 1.1's ECO on it with its abstract and netlist, and release 1.2's fix on that, then the fix's
 # sign-off with the project's own checks. SIGNOFF_ARGS=--record renews the fix's rows of runs/signoff.csv.
 .PHONY: signoff-eco-1-2
 signoff-eco-1-2:
 	@$(MAKE) --no-print-directory gds
 	@$(MAKE) --no-print-directory eco-src
-	@$(ECO_MAKE) gds views
+	@$(ECO_MAKE) gds views $(ECO)/8_final.v
 	@$(MAKE) --no-print-directory eco-1-2-src
 	@$(ECO12_MAKE) signoff
 endif
