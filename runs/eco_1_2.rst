@@ -409,6 +409,26 @@ and release 1.1's patch), size, placement, structure, grid, macros,
 crossings, corners, parasitics, electrical, clocks, constrained, exceptions
 and SDC.
 
+The project's own steps of the record run passed 25 of 25: the flow's final
+figures, floorplan and SLVT checks, the stage slack, the clock report at
+every corner, scan shift and four-state reset on the rewired netlist, the
+views, the hand-off set and its check, release 1.1's spare check reading the
+fix file, the abstract comparison with release 1.1's, the fix's two spare
+bad cases and the proof of the nets that the fix reads, each check with its
+bad case failing as it must. The hand-off check reads each standalone SDC
+with the hand-off netlist and parasitics::
+
+    mode   corner      setup comm. setup hand-off     hold comm.  hold hand-off  ports  port diff
+    func   slow              5.284          5.284         24.680         24.680    682      0.000
+    func   fast            149.187        149.187          9.416          9.416    682      0.000
+    shift  slow           2611.123       2611.123         24.680         24.680    682      0.000
+    PASS: hand-off in build/vlane_eco_1_2/handoff: 6 modes and corners within 0.5 ps, manifest of 74 files
+
+The hand-off set of release 1.2 (``make eco-1-2-step-handoff``) has the GDS,
+abstract, netlist, Liberty at SS, TT and FF, SPEF, the six standalone SDCs,
+and the settings of every stage with the fix's own files (74 files in the
+manifest). Its abstract is byte for byte release 1.1's.
+
 Timing before and after
 =======================
 
@@ -666,5 +686,6 @@ Run time
 On 8 threads the fix's stages take about five minutes from release 1.1's
 database to the GDS: the pin moves and the routing of the 47 nets about 10 s
 each, the extraction two minutes. The record run's sign-off took 46 minutes
-(2,720 s to its last check, the IR drop), and the project's own steps about
-half an hour, most of it in the hand-off views and their check.
+(2,720 s to its last check, the IR drop), and the project's own steps 26
+minutes, most of it in the hand-off set (9 minutes), its check (4) and the
+clock report and its bad case (8).

@@ -335,3 +335,23 @@ First full pass, and those of the closure in the record Closure.
      - 93,385
      - 14,541
      - ECO 1.2
+   * - release 1.2, first run, clean checkout of e90faae
+     - GDS, sign-off, hand-off
+     - +5.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - release 1.2
+   * - release 1.2, clean checkout of caabfec
+     - GDS, sign-off, hand-off
+     - +5.1
+     - 0
+     - +9.4
+     - 0
+     - 0
+     - 93,385
+     - 14,541
+     - release 1.2
