@@ -6,7 +6,9 @@ SUMS := $(BUILD)/sums
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC := constraints/func.sdc
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-FLOW_COMMON := flow/settings.tcl flow/setup.tcl tools/tools.mk
+# release 2.0 builds with its own flow scripts (FLOW=flow2); the earlier releases keep flow/
+FLOW ?= flow
+FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/setup.tcl tools/tools.mk
 
 include tools/tools.mk
 
@@ -27,10 +29,10 @@ $(SUMS)/%.sum: FORCE
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "inputs of $* changed"; fi
 
 $(SUMS)/1_synth.sum: $(DESIGN_FILES) $(wildcard design.json) tools/synth.tcl tools/tools.mk $(FUNC_SDC)
-$(SUMS)/2_floorplan.sum: $(BUILD)/1_synth.v flow/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)
-$(SUMS)/3_pdn.sum: $(BUILD)/2_floorplan.odb flow/pdn.tcl $(FLOW_COMMON)
-$(SUMS)/4_scan.sum: $(BUILD)/3_pdn.odb flow/scan.tcl $(FLOW_COMMON) $(FUNC_SDC)
-$(SUMS)/5_place.sum: $(BUILD)/4_scan.odb flow/place.tcl $(FLOW_COMMON) $(FUNC_SDC)
+$(SUMS)/2_floorplan.sum: $(BUILD)/1_synth.v $(FLOW)/floorplan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+$(SUMS)/3_pdn.sum: $(BUILD)/2_floorplan.odb $(FLOW)/pdn.tcl $(FLOW_COMMON)
+$(SUMS)/4_scan.sum: $(BUILD)/3_pdn.odb $(FLOW)/scan.tcl $(FLOW_COMMON) $(FUNC_SDC)
+$(SUMS)/5_place.sum: $(BUILD)/4_scan.odb $(FLOW)/place.tcl $(FLOW_COMMON) $(FUNC_SDC)
 
 $(BUILD)/1_synth.v: $(SUMS)/1_synth.sum
 	@test -n "$(DESIGN_FILES)" || { echo "no design files: design.json is missing"; exit 1; }
@@ -38,16 +40,16 @@ $(BUILD)/1_synth.v: $(SUMS)/1_synth.sum
 	$(call synthesize,$@,$(BUILD)/1_synth.files,$(BUILD)/logs/1_synth.log)
 
 $(BUILD)/2_floorplan.odb: $(SUMS)/2_floorplan.sum
-	$(call lay_out,flow/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
+	$(call lay_out,$(FLOW)/floorplan.tcl,$(BUILD)/logs/2_floorplan.log)
 
 $(BUILD)/3_pdn.odb: $(SUMS)/3_pdn.sum
-	$(call lay_out,flow/pdn.tcl,$(BUILD)/logs/3_pdn.log)
+	$(call lay_out,$(FLOW)/pdn.tcl,$(BUILD)/logs/3_pdn.log)
 
 $(BUILD)/4_scan.odb: $(SUMS)/4_scan.sum
-	$(call lay_out,flow/scan.tcl,$(BUILD)/logs/4_scan.log)
+	$(call lay_out,$(FLOW)/scan.tcl,$(BUILD)/logs/4_scan.log)
 
 $(BUILD)/5_place.odb: $(SUMS)/5_place.sum
-	$(call lay_out,flow/place.tcl,$(BUILD)/logs/5_place.log)
+	$(call lay_out,$(FLOW)/place.tcl,$(BUILD)/logs/5_place.log)
 
 $(BUILD)/%.def: $(BUILD)/%.odb
 	@test -f $@
@@ -257,7 +259,9 @@ check-early: $(BUILD)/5_place.def
 	$(call judge_signoff,early)
 
 # an ECO's layout takes the place of the flow's stages after routing (eco/stages.mk)
-ifeq ($(ECO_LAYOUT),)
+ifneq ($(RELEASE),)
+include $(FLOW)/stages.mk
+else ifeq ($(ECO_LAYOUT),)
 include flow/stages.mk
 else ifeq ($(ECO_LAYOUT),1.2)
 include eco/stages_1_2.mk
@@ -317,3 +321,5 @@ include runs/cloning/cloning.mk
 include eco/eco.mk
 # release 1.2: the metal-only fix on the release 1.1 layout
 include eco/eco_1_2.mk
+# release 2.0: clock gating and a new layout of release 1.2's function
+include flow2/release.mk
