@@ -313,6 +313,128 @@ the difference between the flow's and sign-off's parasitics. A clock gate
 alone on a bank's two write clock pins reached 150 ps at SS, which is why each
 pin has its own buffer.
 
+Clock gating in release 2.0
+===========================
+
+Release 2.0 adds 117 clock gates to the 72 of release 1.2, so that a register
+group is clocked only at the edges at which it can change. Every gate is an
+``ICGx1_ASAP7_75t_L`` behind ``vl_clock_gate`` with its test enable on
+``scan_en``, and each unit that holds one takes ``scan_en`` as a port. Ports,
+register names, reset values, latency, throughput and the ID (0x564C0204) are
+those of release 1.2, so software cannot tell the two releases apart. The
+counts are those of release 2.0's synthesized netlist, in which a flop is
+gated when a clock gate drives its clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - new gates
+     - gated flops
+     - ungated flops
+     - groups and their enables
+   * - ``vl_mem``
+     - 40
+     - 5,272
+     - 77
+     - each of the 15 address and 15 store-data rows on its write at the tail,
+       each of the 4 load-return slots on ``mem_r_ready`` at the tail, each of
+       the 4 return tags on its load or on a pop, the ``mem_a_*`` output
+       register on a queued entry or an incoming beat, ``mem_w_data`` on a
+       queued store or an incoming store beat
+   * - ``vl_vrf_bank`` (8)
+     - 16
+     - 1,248
+     - 48
+     - each macro's operand register and read rows on a read start, in the
+       cycle after a read and in reset
+   * - ``vl_select``
+     - 22
+     - 1,376
+     - 257
+     - each warp's mask on a load of its stack top or thread enables, each
+       warp's first-group registers one edge later and in reset, ``amask`` and
+       ``none`` on ``fresh``, the group register's instruction fields in the
+       cycle after a handshake and in reset, each slice's broadcast clones one
+       edge later and in reset
+   * - ``vl_csr``
+     - 18
+     - 583
+     - 35
+     - the request registers on ``take``, STATUS bits 23 to 0 on a write to
+       STATUS, an event or reset, each warp's thread enables on a write to its
+       register or reset, event counters 0 to 6 on a write, their event or
+       reset, the read data on a pending request
+   * - ``vl_issue``
+     - 9
+     - 401
+     - 17
+     - the holding register on ``iss_ready``, each load-table entry on a held
+       load that would take it or on a write of its beat
+   * - ``vl_rstack``
+     - 9
+     - 358
+     - 62
+     - each warp's top entry and depth on a branch or join result of the warp
+       or reset, the else entry on a branch result
+   * - ``vl_axi``
+     - 2
+     - 79
+     - 75
+     - the request registers on sending a request, ``s_axi_rdata`` on a
+       pending request, a held read or reset (``axi_clk``)
+   * - ``vl_wb``
+     - 1
+     - 64
+     - 1,331
+     - the branch and vote mask sums on a mask result, a branch or vote group
+       or reset
+   * - ``vl_pipe`` (4)
+     - 0
+     - 6,080
+     - 652
+     - release 1.2's 64 gates: stage registers on the group entering the stage
+   * - ``vl_reset``
+     - 0
+     - 0
+     - 16
+     -
+   * - all
+     - 117
+     - 15,461
+     - 2,570
+     - with the 8 bank write gates of release 1.2, which clock macros only
+
+A register that already had a load enable is gated by it, and its load
+multiplexer is removed (exact gating). Where the load condition reads a late
+input, the gate takes a registered condition that covers every load, and the
+exact load stays on the register's data input (covering gating). This is the
+case for the memory output registers, whose loads depend on ``mem_a_ready`` and
+``mem_w_ready`` (340 ps into the cycle), for the holding register, whose
+handshake reads ``iss_valid``, and for the thread enables and control read
+data, whose loads wait on the selector's hold of a warp that also follows
+``iss_valid``. The stack top, the else entry and the load-table entries are
+gated by a covering condition as well, because their exact loads pass through
+the divergence test of the whole mask or through the selector's decision.
+
+Some registers were loaded at every edge from a source that itself changes only
+on an enable: the operand registers (a macro's read data holds while it does
+not read), the selector's per-warp masks and first-group registers, the group
+register's instruction fields and the broadcast clones (held gating). Their
+gate opens at every edge at which the source may have changed and in reset, so
+from the first reset edge on every such register holds the value that release
+1.2 would load. Before the first reset, and after a scan shift until the next
+reset, their contents may differ from release 1.2's, which no output shows
+because the lane's state is undefined there in both releases.
+
+Every gate's enable comes from registers through a few levels of logic, and
+none reads an input port. A gate's clock arrives ahead of its flops' clocks
+(about 85 ps at SS in release 1.0), so its enable must settle that much earlier
+than a flop's data input. Synchronous resets are part of the enables, so every
+register that was reset in release 1.2 is still reset. The gates, their
+enables, their registers and their kind are listed in ``tests/gating/gates.tsv``,
+from which the equivalence model and the gating mutants are made.
+
 Resets
 ======
 
