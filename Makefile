@@ -215,12 +215,12 @@ proofs:
 
 # continuous integration, in order, to the first failure
 CHECK := build/check
-# function checks, and the benches of releases 1.1 and 1.2 (eco/eco_1_2.mk)
+# release 2.0's function checks, the benches of releases 1.1 and 1.2 (eco/eco_1_2.mk), and release 2.0's layout with
+# its checks (flow2/release.mk); release 1.0's RTL and layout are locked and signed off
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
-# layout that the check builds, to the merged GDS
-CHECK_LAYOUT := gds
-CHECK_STEPS := check-function bench-eco bench-eco-1-2 $(CHECK_LAYOUT) check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv \
-    check-scan check-scan-bad check-xprop check-xprop-bad
+CHECK_STEPS := check-function-2-0 bench-eco bench-eco-1-2 $(addprefix r2-step-,gds check-flow check-flow-bad check-floorplan \
+    check-floorplan-bad check-early check-vt check-vt-bad equiv check-scan check-scan-bad check-xprop check-xprop-bad \
+    check-insertion-bad check-hold-buffers-bad check-spares check-spares-bad)
 
 # $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1
 define run_steps
@@ -254,7 +254,7 @@ check-function:
 
 check-early: $(BUILD)/5_place.def
 	@mkdir -p $(CHECK)
-	@{ signoff run signoff/$(TOP).toml -j $(THREADS) --early $< --out $(CHECK)/early; \
+	@{ signoff run signoff/$(SIGNOFF_NAME).toml -j $(THREADS) --early $< --out $(CHECK)/early; \
 	    echo $$? > $(CHECK)/early.status; } 2>&1 | tee $(CHECK)/early.log
 	$(call judge_signoff,early)
 

@@ -38,13 +38,9 @@ dict for {term net} $held {
 puts "clock tree: [dict size $held] macro and write-gate clock pins held out"
 
 # tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set clock_root BUFx24_ASAP7_75t_L
-# a skew target of 30 ps left registers 56 ps after the flops' mean arrival, past sign-off's 34 ps for
-# registers on port paths, which with scan_en are all of them; at 10 ps the spread closed to 28 ps
-set max_skew 10
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $max_skew -no_inverters -no_gate_clones
-set tree_cells [concat $clock_buffers $clock_root]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root -max_skew $clock_max_skew \
+    -sink_clustering_size $clock_leaf_sinks -sink_clustering_max_diameter $clock_leaf_span -no_inverters -no_gate_clones
+set tree_cells [lsort -unique [concat $clock_buffers $clock_root]]
 
 # nets of the tree below a clock net, each with the place of its driver
 proc centre {box} {
@@ -69,6 +65,19 @@ proc arrival_of {term} {
     with_output_to_variable text { report_arrival -scene slow -digits 3 $pin }
     regexp {\(\S+ \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late
     expr {($early + $late) / 2}
+}
+
+# worst transition at the slow corner at the loads of a net, against which a net that takes another clock pin
+# is judged
+proc net_worst_slew {net} {
+    set worst 0.0
+    foreach term [$net getITerms] {
+        if {[$term isOutputSignal]} continue
+        set pin [get_pins -quiet [[$term getInst] getName]/[[$term getMTerm] getName]]
+        if {![llength $pin]} continue
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    return $worst
 }
 
 # each held pin hangs on whichever of the tree nets driven nearest to it, or above the nearest, brings its
@@ -139,6 +148,7 @@ dict for {term net} $held {
         $head disconnect
         $head connect $candidate
         estimate_parasitics -placement
+        if {[net_worst_slew $candidate] > $clock_slew_accept && $candidate ne [lindex $tried 0]} continue
         set offset [expr {[arrival_of [lindex $sinks 0]] - $target}]
         if {![llength $best] || abs($offset) < abs([lindex $best 0])} { set best [list $offset $candidate] }
     }
@@ -179,6 +189,8 @@ puts "clock tree: $added buffers at the root of axi_clk, [format %.1f $gap] ps l
 set target [mean_clock_arrival clk slow]
 set gate_reach 30
 set gate_step 2
+set gate_climb 2
+set gate_late 12
 set root_net [[$block findBTerm clk] getNet]
 set moved 0
 set offsets {}
@@ -209,7 +221,17 @@ foreach inst [$block getInsts] {
     set mean [expr {[tcl::mathop::+ {*}$sampled] / [llength $sampled]}]
     lassign [centre [$inst getBBox]] x y
     set best [list [expr {abs($mean - $target)}] $net]
-    foreach entry $tree {
+    # a late branch may also climb to the nets above its own, wherever their drivers stand
+    set parents {}
+    set upper $net
+    for {set level 0} {$level < $gate_climb} {incr level} {
+        set driver [driver_of $upper]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_cells} break
+        set upper [[[$driver getInst] findITerm A] getNet]
+        if {![dict exists $arrivals $upper]} break
+        lappend parents $upper
+    }
+    foreach entry [concat $tree [lmap parent $parents { list $parent $x $y }]] {
         lassign $entry candidate dx dy
         if {abs($dx - $x) + abs($dy - $y) > $gate_reach * $dbu || [regexp {^clknet_(macro|write)} [$candidate getName]]} continue
         set offset [expr {$mean + [dict get $arrivals $candidate] - [dict get $arrivals $net] - $target}]
@@ -218,7 +240,13 @@ foreach inst [$block getInsts] {
     if {[lindex $best 1] ne $net} {
         $clock_pin disconnect
         $clock_pin connect [lindex $best 1]
-        incr moved
+        estimate_parasitics -placement
+        if {[net_worst_slew [lindex $best 1]] > $clock_slew_accept} {
+            $clock_pin disconnect
+            $clock_pin connect $net
+        } else {
+            incr moved
+        }
     }
     lappend offsets [format %.1f [expr {$mean - $target}]]
 }
@@ -240,6 +268,127 @@ while {$dead} {
 estimate_parasitics -placement
 puts "clock tree: $moved of [llength $offsets] clock gates moved, $idle tree buffers left idle removed; the registers were\
     [tcl::mathfunc::min {*}$offsets] to [tcl::mathfunc::max {*}$offsets] ps from the mean before"
+
+# A branch behind a gate that still comes early gets buffers ahead of its gate's clock pin, one at a time, until
+# its registers are within half a buffer of the mean, since the registers of early and late branches meet on
+# short paths that would else need hold buffers
+proc gate_registers_mean {inst} {
+    set registers {}
+    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        if {![$load isOutputSignal]} { lappend registers $load }
+    }
+    set sampled {}
+    foreach load [lrange $registers 0 3] {
+        set sink $load
+        while {[[[$sink getInst] getMaster] getName] in $::tree_cells} {
+            set below [[[[$sink getInst] findITerm Y] getNet] getITerms]
+            set sink [lindex [lmap term $below { if {[$term isOutputSignal]} continue; set term }] 0]
+        }
+        lappend sampled [arrival_of $sink]
+    }
+    expr {[tcl::mathop::+ {*}$sampled] / [llength $sampled]}
+}
+set target [mean_clock_arrival clk slow]
+set padded 0
+set pads 0
+set pad_offsets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
+    set offset [expr {[gate_registers_mean $inst] - $target}]
+    set added 0
+    while {$offset < -$gate_pad_step / 2.0 && $added < $gate_pad_most} {
+        lassign [centre [$inst getBBox]] x y
+        insert_buffer -buffer_cell $gate_pad_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_name clkbuf_pad \
+            -net_name clknet_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        estimate_parasitics -placement
+        set offset [expr {[gate_registers_mean $inst] - $target}]
+        incr added
+    }
+    if {$added} { incr padded }
+    incr pads $added
+    lappend pad_offsets [format %.1f $offset]
+}
+puts "clock tree: $pads buffers ahead of $padded early clock gates; the registers are now\
+    [tcl::mathfunc::min {*}$pad_offsets] to [tcl::mathfunc::max {*}$pad_offsets] ps from the mean of [format %.1f $target] ps"
+
+# A branch behind a gate that still comes late tries the nets above its own, each judged on a new estimate,
+# and keeps the one that brings its registers nearest the mean
+set climbed 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
+    set offset [expr {[gate_registers_mean $inst] - $target}]
+    if {$offset <= $gate_late} continue
+    set clock_pin [$inst findITerm CLK]
+    set start [$clock_pin getNet]
+    set best [list [expr {abs($offset)}] $start]
+    set upper $start
+    for {set level 0} {$level < $gate_climb} {incr level} {
+        set driver [driver_of $upper]
+        if {$driver eq "NULL" || [[[$driver getInst] getMaster] getName] ni $tree_cells} break
+        set upper [[[$driver getInst] findITerm A] getNet]
+        $clock_pin disconnect
+        $clock_pin connect $upper
+        estimate_parasitics -placement
+        if {[net_worst_slew $upper] > $clock_slew_accept} continue
+        set offset [expr {[gate_registers_mean $inst] - $target}]
+        if {abs($offset) < [lindex $best 0] - $gate_step} { set best [list [expr {abs($offset)}] $upper] }
+    }
+    if {[$clock_pin getNet] ne [lindex $best 1]} {
+        $clock_pin disconnect
+        $clock_pin connect [lindex $best 1]
+        estimate_parasitics -placement
+    }
+    if {[lindex $best 1] ne $start} { incr climbed }
+}
+set late_offsets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
+    lappend late_offsets [expr {[gate_registers_mean $inst] - $target}]
+}
+puts [format "clock tree: %d late clock gates moved to higher nets; the registers are now %.1f to %.1f ps from the mean" \
+    $climbed [tcl::mathfunc::min {*}$late_offsets] [tcl::mathfunc::max {*}$late_offsets]]
+
+# The hung macros, the moved gates and the pads load some tree nets past what their drivers were sized for,
+# so each driver of a clock pin over the aim moves up a size, tree buffers to BUFx24 and gates to ICGx5
+proc clock_slew_misses {} {
+    with_output_to_variable text { report_check_types -max_slew -violators -digits 1 }
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+(-[\d.]+) \(VIOLATED\)} $line -> pin limit slew slack]
+                && $limit == $::clock_slew_aim} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+set_max_transition -clock_path $clock_slew_aim [all_clocks]
+set sizes [dict create BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L \
+    ICGx1_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L \
+    ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L]
+set resized 0
+for {set round 0} {$round < 4} {incr round} {
+    set drivers {}
+    foreach pin [clock_slew_misses] {
+        set found [get_pins -quiet $pin]
+        if {![llength $found]} continue
+        set term [sta::sta_to_db_pin $found]
+        if {$term eq "NULL" || [$term getNet] eq "NULL"} continue
+        set driver [driver_of [$term getNet]]
+        if {$driver ne "NULL"} { dict set drivers [$driver getInst] 1 }
+    }
+    set changed 0
+    foreach inst [dict keys $drivers] {
+        set master [[$inst getMaster] getName]
+        if {![dict exists $sizes $master]} continue
+        $inst swapMaster [[ord::get_db] findMaster [dict get $sizes $master]]
+        incr changed
+    }
+    if {!$changed} break
+    incr resized $changed
+    estimate_parasitics -placement
+}
+set left [llength [clock_slew_misses]]
+puts "clock tree: $resized drivers of clock pins over $clock_slew_aim ps made larger, $left clock pins still over"
 
 # The chains were stitched at placement, before the tree, so most hops joined flops on different leaves,
 # whose clock paths part near the root; on-chip variation on those paths then asked for hold buffers at the
@@ -305,19 +454,34 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         dict set middles $net [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
             [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
     }
+    # leaves go in order of falling clock arrival, in steps of scan_arrival_step, so that a hop between leaves
+    # mostly goes to a flop clocked no later than the one that launches it and needs no hold buffer
+    set leaf_arrivals {}
+    dict for {net members} $groups {
+        dict set leaf_arrivals $net [arrival_of [[lindex $members 0] findITerm CLK]]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $leaf_arrivals]]
+    set steps {}
+    dict for {net arrival} $leaf_arrivals {
+        dict lappend steps [expr {int(($latest - $arrival) / $scan_arrival_step)}] $net
+    }
     set point [centre [[lindex [$port getBPins] 0] getBBox]]
     set order {}
-    while {[dict size $middles]} {
-        set net [nearest $point $middles]
-        set members [dict get $groups $net]
-        dict unset middles $net
-        while {[llength $members]} {
-            set places {}
-            foreach inst $members { lappend places $inst [centre [$inst getBBox]] }
-            set inst [nearest $point $places]
-            set members [lsearch -all -inline -not -exact $members $inst]
-            lappend order $inst
-            set point [centre [$inst getBBox]]
+    foreach step [lsort -integer [dict keys $steps]] {
+        set open {}
+        foreach net [dict get $steps $step] { dict set open $net [dict get $middles $net] }
+        while {[dict size $open]} {
+            set net [nearest $point $open]
+            set members [dict get $groups $net]
+            dict unset open $net
+            while {[llength $members]} {
+                set places {}
+                foreach inst $members { lappend places $inst [centre [$inst getBBox]] }
+                set inst [nearest $point $places]
+                set members [lsearch -all -inline -not -exact $members $inst]
+                lappend order $inst
+                set point [centre [$inst getBBox]]
+            }
         }
     }
     lappend order $last
@@ -356,7 +520,8 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_stage 6_cts_tree
 
-repair_timing -setup -hold -hold_margin $hold_margin
+# hold waits for the global routes, whose wires delay the short paths that placement's estimate leaves bare
+repair_timing -setup
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_dont_use $repair_dont_use
+unset_dont_use $hold_cells
 set block [ord::get_db_block]
 
 # The round is decided on the routed layout's parasitics from the same extractor and rules as sign-off's
@@ -39,7 +40,13 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
     }
     global_route -start_incremental
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin
+    # the clock tree stays as built: a leaf delayed for a setup path takes its registers away from the mean
+    # arrival that the port budgets refer to
+    if {min($hold_fast, $hold_slow) < $hold_margin} {
+        repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp
+    } else {
+        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+    }
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

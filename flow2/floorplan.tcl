@@ -146,41 +146,8 @@ tapcell -tapcell_master $tap_cell -endcap_master $tap_cell -distance $tap_distan
 insert_tiecells $tie_low
 insert_tiecells $tie_high
 
-# pins: west edge by interface, in shares of the height
-proc west {from to} { return "left:[expr {$from * $::die_height}]-[expr {$to * $::die_height}]" }
-set_io_pin_constraint -region [west 0.70 0.98] -pin_names {s_axi_* axi_rst_n}
-set_io_pin_constraint -region [west 0.50 0.70] -pin_names {clk axi_clk rst_n}
-set_io_pin_constraint -region [west 0.30 0.50] -pin_names {iss_*}
-set_io_pin_constraint -region [west 0.12 0.30] -pin_names {msk_* scan_en}
-for {set chain 0} {$chain < $scan_chains} {incr chain} {
-    if {$chain == $scan_axi_chain} {
-        set region [west 0.66 0.70]
-    } else {
-        set region [west [expr {0.02 + 0.96 * $chain / 7.0}] [expr {0.02 + 0.96 * ($chain + 1) / 7.0}]]
-    }
-    set_io_pin_constraint -region $region -pin_names [list scan_in\[$chain\] scan_out\[$chain\]]
-}
-
-# pins: south edge, slot k of each memory bus under slice k
-set_io_pin_constraint -region "bottom:$core_x0-$band_x0" -pin_names {mem_a_valid mem_a_ready mem_a_warp* mem_a_reg*
-    mem_a_store mem_a_entry* mem_w_valid mem_w_ready mem_r_valid mem_r_ready mem_r_entry*}
-for {set slot 0} {$slot < 4} {incr slot} {
-    set names {}
-    for {set bit [expr {32 * $slot}]} {$bit < 32 * ($slot + 1)} {incr bit} {
-        lappend names mem_a_addr\[$bit\] mem_w_data\[$bit\] mem_r_data\[$bit\]
-    }
-    for {set bit [expr {5 * $slot}]} {$bit < 5 * ($slot + 1)} {incr bit} {
-        lappend names mem_a_thread\[$bit\] mem_r_thread\[$bit\]
-    }
-    lappend names mem_a_slot_valid\[$slot\] mem_r_slot_valid\[$slot\]
-    set west_box [[dict get $banks [expr {2 * $slot}] 0] getBBox]
-    set east_box [[dict get $banks [expr {2 * $slot + 1}] 0] getBBox]
-    set x0 [expr {[$west_box xMin] / double($dbu)}]
-    set x1 [expr {[$east_box xMax] / double($dbu)}]
-    set_io_pin_constraint -region "bottom:$x0-$x1" -pin_names $names
-}
-place_pins -hor_layers $pin_layer_west -ver_layers $pin_layer_south -min_distance $pin_spacing_tracks \
-    -min_distance_in_tracks
+# pins exactly where releases 1.0 to 1.2 have them, so that the cluster's routing to the lane stays
+source flow2/pins.tcl
 
 # routing layers and the M7 tracks kept for the cluster
 set_routing_layers -signal $signal_layers -clock $clock_layers

@@ -122,6 +122,11 @@ repair_design
 repair_timing -setup -setup_margin $place_setup_margin
 detailed_placement
 optimize_mirroring
+
+# the spare field for later metal-only fixes, in the sites that are left (the specification, Spare cells)
+source flow/eco_settings.tcl
+source flow/eco_spares.tcl
+place_spare_field
 check_placement
 
 # reports at the slow corner

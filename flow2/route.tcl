@@ -7,6 +7,7 @@ source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_dont_use $repair_dont_use
+unset_dont_use $hold_cells
 
 # global route with the floorplan's layers; its M7 obstructions stay in the database and keep the cluster's
 # tracks free
@@ -21,11 +22,11 @@ with_output_to_variable routed {
 puts $routed
 set overflow [overflow_of $routed]
 
-# repair on global routes, which are then brought up to date
+# repair on global routes, which are then brought up to date; the clock tree stays as built
 proc repair_on_routes {args} {
     global_route -start_incremental
     repair_design
-    repair_timing {*}$args
+    repair_timing {*}$args -skip_last_gasp
     detailed_placement
     with_output_to_variable routed {
         global_route -end_incremental
@@ -35,13 +36,10 @@ proc repair_on_routes {args} {
 }
 estimate_parasitics -global_routing
 report_stage 7_groute_before_repair [list overflow $overflow]
-set overflow [repair_on_routes -setup -hold -hold_margin $hold_margin]
 
-# the incremental route moves clock wires too, so hold is checked again on the new routes
-estimate_parasitics -global_routing
-if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < 0} {
-    set overflow [repair_on_routes -hold -hold_margin $hold_margin]
-}
+# setup only: hold is repaired once, on the routed layout's extraction (flow2/eco.tcl), since the global routes'
+# estimate leaves data wires shorter than routing makes them and pads ends that meet hold once routed
+set overflow [repair_on_routes -setup]
 check_placement
 
 # antennas: ASAP7 has no antenna rules, so the check finds nothing and no diode is needed

@@ -45,6 +45,109 @@ foreach inst [$block getInsts] {
 }
 puts "scan: $gates clock gates take scan_en"
 
+# Units in their floorplan places: pipe k in the band under slice k's macros and up the lower half of its
+# channel, the memory unit along the south edge under its bus slots. Logic takes the unit of the registers that
+# it feeds, as far as one unit alone claims it; the regions are inclusive, so other cells may share them.
+set unit_patterns [list mem {^u_mem\.}]
+for {set pipe 0} {$pipe < 4} {incr pipe} {
+    lappend unit_patterns pipe$pipe [string map [list N $pipe] {^g_pipe\\?\[N\\?\]\.}]
+}
+set unit_of {}
+set queue {}
+foreach inst [$block getInsts] {
+    foreach {unit pattern} $unit_patterns {
+        if {[regexp $pattern [$inst getName]]} {
+            dict set unit_of $inst $unit
+            lappend queue $inst
+            break
+        }
+    }
+}
+set shared {}
+while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+        if {![dict exists $unit_of $inst]} continue
+        set unit [dict get $unit_of $inst]
+        foreach term [$inst getITerms] {
+            if {![$term isInputSignal] || [$term getNet] eq "NULL" || [[$term getNet] getSigType] ne "SIGNAL"} continue
+            foreach driver [[$term getNet] getITerms] {
+                if {![$driver isOutputSignal]} continue
+                set source [$driver getInst]
+                set master [$source getMaster]
+                if {[$master isBlock] || [$master isSequential] || [dict exists $shared $source]} continue
+                if {[dict exists $unit_of $source]} {
+                    if {[dict get $unit_of $source] ne $unit} {
+                        dict set shared $source 1
+                        dict unset unit_of $source
+                    }
+                    continue
+                }
+                dict set unit_of $source $unit
+                lappend next $source
+            }
+        }
+    }
+    set queue $next
+}
+set unit_area {}
+dict for {inst unit} $unit_of {
+    set master [$inst getMaster]
+    dict incr unit_area $unit [expr {[$master getWidth] * [$master getHeight]}]
+}
+dict for {unit area} $unit_area { dict set unit_area $unit [expr {$area / double($dbu * $dbu)}] }
+
+# the memory band is as tall as the unit needs at the placement density, with room for repair
+set core [$block getCoreArea]
+set core_x0 [expr {[$core xMin] / double($dbu)}]
+set core_y0 [expr {[$core yMin] / double($dbu)}]
+set core_x1 [expr {[$core xMax] / double($dbu)}]
+set core_y1 [expr {[$core yMax] / double($dbu)}]
+set mem_height [expr {ceil([dict get $unit_area mem] * (1 + $region_room) / ($place_density * ($core_x1 - $core_x0)) / $row_height) * $row_height}]
+set macro_master [[ord::get_db] findMaster $register_file]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set band_y0 1e9
+set slices {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $register_file} continue
+    regexp $bank_macro_pattern [$inst getName] -> bank index
+    set box [$inst getBBox]
+    set band_y0 [expr {min($band_y0, [$box yMin] / double($dbu))}]
+    dict lappend slices [expr {$bank / 2}] [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+}
+set regions [dict create mem [list [list $core_x0 $core_y0 $core_x1 [expr {$core_y0 + $mem_height}]]]]
+dict for {slice edges} $slices {
+    set west [tcl::mathfunc::min {*}$edges]
+    set east [tcl::mathfunc::max {*}$edges]
+    set x0 [expr {$slice == 0 ? $west - $slice_room : $west}]
+    set x1 [expr {$slice == 3 ? $core_x1 : $east}]
+    set channel_x0 [expr {$west + $macro_width + $macro_halo}]
+    set channel_x1 [expr {$east - $macro_width - $macro_halo}]
+    dict set regions pipe$slice [list [list $x0 [expr {$core_y0 + $mem_height}] $x1 $band_y0] \
+        [list $channel_x0 $band_y0 $channel_x1 [expr {$band_y0 + $macro_height}]]]
+}
+dict for {unit boxes} $regions {
+    if {$unit ni $region_units} continue
+    set region [odb::dbRegion_create $block $unit]
+    $region setRegionType INCLUSIVE
+    set box_area 0.0
+    foreach box $boxes {
+        lassign [lmap value $box { expr {round($value * $dbu)} }] x0 y0 x1 y1
+        odb::dbBox_create $region $x0 $y0 $x1 $y1
+        set box_area [expr {$box_area + ($x1 - $x0) * ($y1 - $y0) / double($dbu * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $unit]
+    set members 0
+    dict for {inst owner} $unit_of {
+        if {$owner ne $unit} continue
+        $group addInst $inst
+        incr members
+    }
+    puts [format "floorplan: region %s, %d cells of %.0f um2 in %.0f um2" $unit $members [dict get $unit_area $unit] $box_area]
+}
+puts "floorplan: [dict size $shared] cells shared by units left free"
+
 # rough placement, for stitching by location
 global_placement -density $place_density -pad_left $place_pad -pad_right $place_pad
 

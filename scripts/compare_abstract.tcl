@@ -288,12 +288,20 @@ incr differences [compare_items "pin direction and use" {*}$kinds]
 incr differences [compare_items "pin ports" {*}$ports]
 incr differences [compare_items "pin shapes" {*}$shapes]
 
-# obstructions
+# obstructions, compared, or for a new layout of the same block listed by layer
 set obstructions {}
 foreach side {first second} {
     lappend obstructions [lmap shape [dict get $macro($side) obstructions] { join $shape }]
 }
-incr differences [compare_items obstructions {*}$obstructions]
+if {[info exists ::env(ABSTRACT_OBSTRUCTIONS)] && $::env(ABSTRACT_OBSTRUCTIONS) eq "list"} {
+    foreach side {first second} shapes $obstructions {
+        set layers {}
+        foreach shape $shapes { dict incr layers [lindex $shape 0] }
+        puts "obstructions of the $side: [llength $shapes], by layer: [join [lmap {layer count} $layers { list $layer $count }] {, }]"
+    }
+} else {
+    incr differences [compare_items obstructions {*}$obstructions]
+}
 
 if {$differences} {
     puts "FAIL: $differences differences"
