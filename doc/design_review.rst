@@ -4,8 +4,9 @@ vlane design review
 
 The plan was reviewed against the requirements before design work, from three
 sides: ordinary operation (O), limits, errors and mode changes (E), and budgets
-(B). A second reading of the plan added the cases marked R, and the first
-whole sign-off of the routed block the cases marked L. Each row gives the
+(B). A second reading of the plan added the cases marked R, the first
+whole sign-off of the routed block the cases marked L, and the review of the
+job for release 2.0 (power and area recovery) the cases marked P. Each row gives the
 failing case, its severity, the change that answers it (or why there is none),
 and the test or run that covers it. Bench runs are named by their plusargs.
 
@@ -187,3 +188,50 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - moderate
      - No stack stands within 1 um of a macro's pin strip.
      - router violations and sign-off routing, full pass 2
+   * - P1
+     - Release 2.0's bench, coverage and mutants and its heavier flow, on top of
+       release 1.0's checks and the benches of releases 1.1 and 1.2, take CI
+       past 60 minutes.
+     - serious
+     - ``make check`` runs release 2.0's function checks and layout in place of
+       release 1.0's, whose RTL and layout are locked and signed off, and the
+       benches of releases 1.1 and 1.2 alone.
+     - the time of each part of ``make check`` as measured so far (runs,
+       Release 2.0: power and area, Run time); the whole was not timed yet
+   * - P2
+     - A gating mutant that the locked bench does not catch cannot get a better
+       test in the bench.
+     - serious
+     - A survivor gets an assertion in release 2.0's RTL patch or a case in a
+       bench file of its own, outside the locked bench.
+     - the gating mutant table (runs, Release 2.0: power and area, Gating proof
+       and mutants)
+   * - P3
+     - A cluster balanced for release 1.2's clock insertion delays clocks
+       release 2.0's flops at other times, which eats input budget and output
+       hold.
+     - serious
+     - Pins, pin order and outline stay, and the hand-off gives both clocks'
+       insertion delays at every corner, which the cluster must balance again;
+       ``axi_clk`` stays balanced to ``clk``.
+     - the integration notes, Release 2.0, with both clocks' insertion delays
+       at each corner from ``make r2-step-check-insertion`` on run r2h
+   * - P4
+     - Registers whose load depends on ``mem_a_ready`` or ``mem_w_ready``
+       (340 ps into the cycle) cannot be gated by that condition.
+     - serious
+     - They are gated by a registered condition that covers every load, with
+       the exact load kept in the data multiplexer (covering gates), and their
+       gates' enable slack is read at SS.
+     - the specification, Clock gating in release 2.0; the gate table
+       ``tests/gating/gates.tsv``; sign-off's slack check of runs r2g and r2h,
+       which found no gate enable short of setup at SS
+   * - P5
+     - Slack spent on threshold swaps and downsizing removes the spare field's
+       reach.
+     - serious
+     - Release 2.0 keeps the share of flop data inputs with 102 ps of setup slack
+       at SS that the specification's reach rests on, and derives its own reach
+       from its final slack.
+     - ``make r2-step-slack-share`` on run r2h (84.5% against release 1.2's
+       83.8%); the specification, Spare cells

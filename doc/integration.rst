@@ -675,3 +675,69 @@ neither loads nor observes it, and it loads its D input in the shift mode
 too. The hand-off netlist shows the two release 1.1 cells that the fix left
 without a load (``_133246_`` and ``eco_cell_512``) and the 795 spares with
 open outputs.
+
+Release 2.0
+===========
+
+Release 2.0 is a new layout of release 1.2's function, every mask new, with
+clock gates added to the RTL where registers hold their value (vlane
+specification, Clock gating in release 2.0). The ports, the pins, the pin
+order and the outline are those of release 1.2, and sign-off's frozen check
+holds them against release 1.2's final layout, so the cluster's routing to
+the lane does not change. The ID stays 0x564C0204 and every register behaves
+as in release 1.2 from the end of a reset, so software cannot tell the two
+releases apart by the ID or by any register. The layout is built in
+``build/vlane_2_0``; ``make r2-step-handoff`` gathers its hand-off set there,
+and ``make signoff-2-0`` rebuilds releases 1.0 to 1.2 and release 2.0, then
+release 2.0's sign-off. Release 2.0 is not yet signed off (README, Release),
+and no hand-off set of it has been made.
+
+What changes for the cluster
+----------------------------
+
+The clock insertion delays of both clocks change at every corner, so the
+cluster's tree must be balanced again against release 2.0's views before a
+cluster with release 2.0 lanes is timed; a tree balanced for release 1.2
+would clock release 2.0's flops at other times than the port budgets assume.
+``axi_clk`` is still balanced to ``clk`` inside the lane. The figures below
+are from the development run r2h of the release 2.0 record; the views of the
+signed-off layout will give the cluster's figures.
+
+.. list-table:: Mean clock insertion delay at the flops (ps)
+   :header-rows: 1
+
+   * - clock, corner
+     - release 1.2
+     - release 2.0 (r2h)
+   * - ``clk``, SS
+     - 262.5
+     - 258.1
+   * - ``clk``, TT
+     - 201.6
+     - 196.8
+   * - ``clk``, FF
+     - 167.4
+     - 162.7
+   * - ``axi_clk``, SS
+     - 266.4
+     - 266.2
+   * - ``axi_clk``, TT
+     - 196.9
+     - 197.6
+   * - ``axi_clk``, FF
+     - 156.0
+     - 158.0
+
+The timing models, the netlist, the parasitics, the constraints of both modes
+and the GDS are new, and the cluster must take all of them from the release
+2.0 set. The abstract keeps release 1.2's pins in name, direction, use and
+shape, and ``make r2-step-compare-abstract`` compares them and lists the new
+obstructions by layer.
+
+Power
+-----
+
+At the sign-off workload release 2.0 draws 144.2 mW against release 1.2's
+165.4 mW (r2h), 107.4 mW of it in the macros, whose figure is an estimate.
+The standard cells draw 36.8 mW against 57.9 mW, most of the saving in the
+flip-flops (17.3 against 32.4 mW) and the clock tree (8.6 against 14.9 mW).

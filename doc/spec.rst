@@ -435,6 +435,78 @@ register that was reset in release 1.2 is still reset. The gates, their
 enables, their registers and their kind are listed in ``tests/gating/gates.tsv``,
 from which the equivalence model and the gating mutants are made.
 
+Clock tree in release 2.0
+=========================
+
+Release 2.0's tree of ``clk`` reaches 17,876 flops, 2,494 of them directly
+and the rest through 179 clock gates, and the 34 macro clock pins. The design
+below is made by ``flow2/cts.tcl`` with the settings of ``flow2/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+     - reason
+   * - leaf
+     - ``BUFx12f`` driving up to 64 clock pins within 30 um
+     - 64 scan-flop clock pins (0.46 fF each) and 30 um of wire are about
+       35 fF, which a ``BUFx12f`` drives at about 55 ps at SS, under the aim
+       of 60 ps
+   * - upper levels and root
+     - ``BUFx16f`` and ``BUFx24``, root ``BUFx24`` beside the pin
+     - a ``BUFx24`` drives four to eight ``BUFx24`` inputs (2.3 fF each) and
+       their wires in about 30 ps at SS, so the 400 to 800 leaves need four
+       or five levels above them
+   * - layers
+     - M4 to M7, estimated at M5's 19.3 ohm/um and 0.17 fF/um
+     - the clock layers of the floorplan; the platform's default clock wire
+       estimate (51 ohm/um) overstates them
+   * - skew target
+     - 25 ps in the tree builder
+     - every flop is on a port path through ``scan_en``, and sign-off holds
+       such registers within 33.9 ps of the flops' mean arrival; 9 ps are
+       left for what routing adds
+   * - clock pins on the placement estimate
+     - at most 60 ps at SS
+     - the limit is 75 ps, and the routed layout read up to 15 ps more in
+       release 1.0; a driver of a clock pin over 60 ps moves up a size
+       (``BUFx24``, ``ICGx5`` at most)
+   * - gated branches
+     - moved, delayed or lifted to within about 20 ps of the mean
+     - the tree builder balances the branches behind gates only coarsely
+
+After the tree builder, each gated branch is set against the flops' mean
+arrival at SS. A gate whose registers come early moves to a nearby tree net
+or takes ``BUFx4`` buffers ahead of its clock pin, one at a time, until it is
+within half a buffer of a point 10 ps after the mean, and a gate whose
+registers come late tries the nets up to two levels above its own. A move
+that would take a net's clock pins over 75 ps on the estimate is not made.
+The bank write gates and the macro clock pins hang on the tree net near them
+that brings the macros nearest the mean, as in release 1.0, and ``axi_clk``
+takes delay buffers at its root until its mean arrival is within half a
+buffer of ``clk``'s. The repair that follows keeps every tree buffer, gate and
+clock net as built (dont_touch).
+
+The aim for the mean insertion delay of ``clk`` at SS was 210 ps, 20% below
+release 1.0's 262.5 ps. The tree builder reaches about 235 ps at placement
+with three sizes of buffer on release 1.0's netlist, but the gated branches
+of release 2.0 each need a tree of their own below a gate, and a gate whose
+flops are spread over a row of the memory queue needs three or four levels
+below it. The release 2.0 record gives the insertion delays measured and the
+three attempts.
+
+Hold in release 2.0 is repaired once, on the routed layout's parasitics from
+sign-off's extractor and rules, to 6 ps past zero at FF and SS, the margin
+that the cluster's flat timing takes from the block. The kit's delay cells
+``HB1xp67`` to ``HB4xp67`` serve beside the buffers, and an end that meets the
+margin gets nothing more. Releases 1.0 to 1.2 repaired hold after the tree on
+the placement estimate and again on the global routes, which padded short
+paths that routing then lengthened. Each scan chain visits the leaves in
+falling order of their clock arrival at SS, in steps of 10 ps, so that a hop
+between leaves mostly goes to a flop clocked no later than the one that
+launches it.
+
 Resets
 ======
 
@@ -548,6 +620,44 @@ Signal routing uses M2 to M7. Every third M7 track over the whole block (1,116
 of 3,348) is kept free for the cluster's buses by routing obstructions placed
 by the floorplan script, and no block metal, power included, lies on those
 tracks.
+
+Release 2.0 keeps the outline, the macros and every pin of releases 1.0 to
+1.2. Its floorplan script places the pins from a list written from release
+1.0's floorplan (``flow2/pins.tcl``), so that the cluster's routing to the
+lane is unchanged. The units are placed by their connections, as in release
+1.0, and not in the slices above. Each pipe reads its operands from all eight
+banks through its crossbar and writes its results to all sixteen macros, and
+the memory unit takes its addresses from every pipe, so pipe k has no more
+wire to slice k than to the others. Trial placements of release 1.0's netlist
+with the slices as inclusive regions (the setting ``region_units`` of the
+release 2.0 flow) gave these results at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - regions
+     - wire length (um)
+     - worst setup slack at SS (ps)
+   * - none, as built
+     - 610,343
+     - +14.2
+   * - memory unit along the south edge, pipe k under slice k and up the lower
+       half of its channel
+     - 913,520
+     - -314.5
+   * - memory unit along the south edge alone
+     - 667,537
+     - -96.4
+   * - pipe k over the whole of slice k and its channel
+     - placement stops: the other cells need 281% of what the regions leave
+     -
+
+The plan for release 2.0 therefore follows the data flow. The memory unit
+fills the south band under its bus slots and the selector the west strip, as
+the placer puts them. Pipes 0, 1 and 2 lie from west to east between the
+channels and the memory band, and pipe 3 fills the east slice, its channel
+and the band below it, where the crossbar and result wires put them. The
+unit picture of the release 2.0 record shows where each unit is placed.
 
 Power grid
 ==========
@@ -772,3 +882,11 @@ the existing read-data logic are moved to other nets. SAT is held in a spare
 flip-flop that is clocked from the nearest ``clk`` leaf net and cleared
 through the spare gates of its D logic. Its SE and SI stay on the tie net,
 which keeps SAT out of the scan chains.
+
+Release 2.0 carries the same field, placed by its own flow at placement
+(``flow2/place.tcl``), after the cells are legalized and before the clock
+tree, in the clusters and contents above, and checked by the same spare
+check. Its reach rests on release 2.0's own share of flop data inputs with
+102 ps of setup slack at SS (``make r2-step-slack-share``), which the release
+2.0 record gives beside release 1.2's.
+

@@ -95,3 +95,24 @@ proc report_stage {stage {extra {}}} {
     report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_electrical.txt
     report_cell_usage > $reports/${stage}_cells.txt
 }
+
+# The clock tree stays as built through repair: its buffers, gates and nets are dont_touch, since repair would
+# else delay a leaf for a setup path and take its registers away from the mean arrival that the port budgets
+# refer to
+proc keep_clock_tree {} {
+    set block [ord::get_db_block]
+    set kept 0
+    foreach port {clk axi_clk} {
+        [[$block findBTerm $port] getNet] setDoNotTouch 1
+    }
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {![string match clkbuf* [$inst getName]] && ![string match ICG* $master]} continue
+        $inst setDoNotTouch 1
+        foreach term [$inst getITerms] {
+            if {[$term isOutputSignal] && [$term getNet] ne "NULL"} { [$term getNet] setDoNotTouch 1 }
+        }
+        incr kept
+    }
+    puts "clock tree: $kept buffers and gates kept as built through repair"
+}

@@ -269,13 +269,14 @@ estimate_parasitics -placement
 puts "clock tree: $moved of [llength $offsets] clock gates moved, $idle tree buffers left idle removed; the registers were\
     [tcl::mathfunc::min {*}$offsets] to [tcl::mathfunc::max {*}$offsets] ps from the mean before"
 
-# A branch behind a gate that still comes early gets buffers ahead of its gate's clock pin, one at a time, until
-# its registers are within half a buffer of the mean, since the registers of early and late branches meet on
-# short paths that would else need hold buffers
-proc gate_registers_mean {inst} {
+# A branch behind a gate, or a leaf of clk with no gate above it, that still comes early gets buffers ahead of
+# its input, one at a time, until its registers are within half a buffer of a point gate_pad_bias after the mean, since the registers of early
+# and late branches meet on short paths that would else need hold buffers, and since the mean then moves toward
+# the branches that cannot come earlier
+proc gate_registers_mean {inst {output GCLK}} {
     set registers {}
-    foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
-        if {![$load isOutputSignal]} { lappend registers $load }
+    foreach load [[[$inst findITerm $output] getNet] getITerms] {
+        if {![$load isOutputSignal] && ![string match ICG* [[[$load getInst] getMaster] getName]]} { lappend registers $load }
     }
     set sampled {}
     foreach load [lrange $registers 0 3] {
@@ -288,31 +289,62 @@ proc gate_registers_mean {inst} {
     }
     expr {[tcl::mathop::+ {*}$sampled] / [llength $sampled]}
 }
-set target [mean_clock_arrival clk slow]
+
+# the branches that can be delayed: the gates, and the leaves of clk that drive flops with no gate above them
+proc behind_gate {inst} {
+    set net [[$inst findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq "NULL"} { return 0 }
+        set master [[[$driver getInst] getMaster] getName]
+        if {[string match ICG* $master]} { return 1 }
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} { return 0 }
+        set net [$input getNet]
+    }
+    return 0
+}
+set branches {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master] && ![dict exists $held [$inst findITerm CLK]]} {
+        lappend branches [list $inst CLK GCLK]
+    } elseif {$master in $tree_cells && [string match clkbuf_leaf* [$inst getName]]} {
+        set output [[$inst findITerm Y] getNet]
+        if {$output eq "NULL"} continue
+        set flops 0
+        foreach load [$output getITerms] {
+            if {![$load isOutputSignal] && [string match SDF* [[[$load getInst] getMaster] getName]]} { incr flops }
+        }
+        if {$flops && ![behind_gate $inst]} { lappend branches [list $inst A Y] }
+    }
+}
+set target [expr {[mean_clock_arrival clk slow] + $gate_pad_bias}]
 set padded 0
 set pads 0
 set pad_offsets {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
-    set offset [expr {[gate_registers_mean $inst] - $target}]
+foreach branch $branches {
+    lassign $branch inst input output
+    set offset [expr {[gate_registers_mean $inst $output] - $target}]
     set added 0
     while {$offset < -$gate_pad_step / 2.0 && $added < $gate_pad_most} {
         lassign [centre [$inst getBBox]] x y
-        insert_buffer -buffer_cell $gate_pad_buffer -load_pins [get_pins [$inst getName]/CLK] -buffer_name clkbuf_pad \
+        insert_buffer -buffer_cell $gate_pad_buffer -load_pins [get_pins [$inst getName]/$input] -buffer_name clkbuf_pad \
             -net_name clknet_pad -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
         estimate_parasitics -placement
-        set offset [expr {[gate_registers_mean $inst] - $target}]
+        set offset [expr {[gate_registers_mean $inst $output] - $target}]
         incr added
     }
     if {$added} { incr padded }
     incr pads $added
     lappend pad_offsets [format %.1f $offset]
 }
-puts "clock tree: $pads buffers ahead of $padded early clock gates; the registers are now\
+puts "clock tree: $pads buffers ahead of $padded early gates and leaves; the registers are now\
     [tcl::mathfunc::min {*}$pad_offsets] to [tcl::mathfunc::max {*}$pad_offsets] ps from the mean of [format %.1f $target] ps"
 
 # A branch behind a gate that still comes late tries the nets above its own, each judged on a new estimate,
 # and keeps the one that brings its registers nearest the mean
+set target [mean_clock_arrival clk slow]
 set climbed 0
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
@@ -345,8 +377,8 @@ foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]] || [dict exists $held [$inst findITerm CLK]]} continue
     lappend late_offsets [expr {[gate_registers_mean $inst] - $target}]
 }
-puts [format "clock tree: %d late clock gates moved to higher nets; the registers are now %.1f to %.1f ps from the mean" \
-    $climbed [tcl::mathfunc::min {*}$late_offsets] [tcl::mathfunc::max {*}$late_offsets]]
+puts [format "clock tree: %d late clock gates moved to higher nets; the registers are now %.1f to %.1f ps from the mean of %.1f ps" \
+    $climbed [tcl::mathfunc::min {*}$late_offsets] [tcl::mathfunc::max {*}$late_offsets] $target]
 
 # The hung macros, the moved gates and the pads load some tree nets past what their drivers were sized for,
 # so each driver of a clock pin over the aim moves up a size, tree buffers to BUFx24 and gates to ICGx5
@@ -520,7 +552,9 @@ read_sdc constraints/func.sdc
 estimate_parasitics -placement
 report_stage 6_cts_tree
 
-# hold waits for the global routes, whose wires delay the short paths that placement's estimate leaves bare
+# hold waits for the routed layout's extraction, whose wires delay the short paths that placement's estimate
+# leaves bare
+keep_clock_tree
 repair_timing -setup
 detailed_placement
 check_placement

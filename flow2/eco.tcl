@@ -8,7 +8,11 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
+keep_clock_tree
 set block [ord::get_db_block]
+set scan_en_gate_buffer BUFx8_ASAP7_75t_L
+set scan_en_gate_repeater BUFx16f_ASAP7_75t_L
+set scan_en_gate_slack 0
 
 # The round is decided on the routed layout's parasitics from the same extractor and rules as sign-off's
 # (scripts/extract.tcl), since the router's own extraction read about 8% more wire capacitance and the worst
@@ -39,13 +43,50 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
     }
     global_route -start_incremental
+
+    # A clock gate whose scan_en input has less setup slack than scan_en_gate_slack takes scan_en straight
+    # from the port through two buffers of its own, one beside the port and one halfway to the gate: the
+    # repaired branch of the gates' test enables grew deep with the 189 gates of release 2.0, and the gates sit
+    # early on the tree
+    set port_net [[$block findBTerm scan_en] getNet]
+    set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+    set dbu [$block getDbUnitsPerMicron]
+    set rewired_nets {}
+    set fast_gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/SE]
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack] || $slack >= $scan_en_gate_slack} continue
+        set term [$inst findITerm SE]
+        lappend rewired_nets [$term getNet]
+        set near [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_buffer] scan_en_gate_${fast_gates}_0]
+        set far [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_repeater] scan_en_gate_${fast_gates}_1]
+        set near_net [odb::dbNet_create $block scan_en_gate_${fast_gates}_near]
+        set far_net [odb::dbNet_create $block scan_en_gate_${fast_gates}_far]
+        set x0 [expr {[$port_box xMax] + round($macro_enable_inset * $dbu)}]
+        set y0 [$port_box yMin]
+        set box [$inst getBBox]
+        $near setLocation $x0 $y0
+        $far setLocation [expr {($x0 + [$box xMin]) / 2}] [expr {($y0 + [$box yMin]) / 2}]
+        foreach buffer [list $near $far] { $buffer setPlacementStatus PLACED }
+        set held [list $inst [$inst isDoNotTouch] [$term getNet] [[$term getNet] isDoNotTouch] $port_net [$port_net isDoNotTouch]]
+        foreach {object state} $held { $object setDoNotTouch 0 }
+        [$near findITerm A] connect $port_net
+        [$near findITerm Y] connect $near_net
+        [$far findITerm A] connect $near_net
+        [$far findITerm Y] connect $far_net
+        $term disconnect
+        $term connect $far_net
+        foreach {object state} $held { $object setDoNotTouch $state }
+        incr fast_gates
+    }
+    puts "eco: $fast_gates clock gates take scan_en through buffers of their own"
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
-    # the clock tree stays as built: a leaf delayed for a setup path takes its registers away from the mean
-    # arrival that the port budgets refer to
     if {min($hold_fast, $hold_slow) < $hold_margin} {
-        repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin -hold_missed_only -skip_last_gasp
+        repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin -hold_missed_only
     } else {
-        repair_timing -setup -setup_margin $eco_setup_margin -skip_last_gasp
+        repair_timing -setup -setup_margin $eco_setup_margin
     }
     set locked {}
     foreach inst [$block getInsts] {
@@ -70,6 +111,7 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
             if {$net ne "NULL" && ![$net isSpecial]} { dict set touched $net 1 }
         }
     }
+    foreach net $rewired_nets { dict set touched $net 1 }
     dict for {net unused} $touched {
         set wire [$net getWire]
         if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
@@ -77,11 +119,30 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
     puts "eco: $changed cells changed, moved or added, [dict size $touched] nets routed again"
     global_route -end_incremental
     set_thread_count $threads
-    detailed_route -output_drc $reports/7_eco_drc.rpt -droute_time_limit 3000 -verbose 1
-    if {[file exists $reports/7_eco_drc.rpt]} {
-        set channel [open $reports/7_eco_drc.rpt]
-        set violations [regexp -all -line {^violation type} [read $channel]]
-        close $channel
+    # A call that leaves violations beside the macros' pin strips is followed by another, up to four, in which
+    # the nets of the violations lose their wires too and are routed again from new guides
+    for {set call 0} {$call < 4} {incr call} {
+        file delete $reports/7_eco_drc.rpt
+        detailed_route -output_drc $reports/7_eco_drc.rpt -droute_time_limit 3000 -or_seed $call -verbose 1
+        set violations 0
+        set faulty {}
+        if {[file exists $reports/7_eco_drc.rpt]} {
+            set channel [open $reports/7_eco_drc.rpt]
+            set text [read $channel]
+            close $channel
+            set violations [regexp -all -line {^violation type} $text]
+            foreach {match name} [regexp -all -inline {net:(\S+)} $text] { dict set faulty $name 1 }
+        }
+        puts "eco: detailed route call $call left $violations violations on [dict size $faulty] nets"
+        if {!$violations} break
+        global_route -start_incremental
+        dict for {name unused} $faulty {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net isSpecial]} continue
+            set wire [$net getWire]
+            if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+        }
+        global_route -end_incremental
     }
     check_placement
 }

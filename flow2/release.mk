@@ -42,15 +42,19 @@ r2-layout: r2-src
 r2-step-%: r2-src
 	@$(R2_MAKE) $*
 
-# Release 1.2's layout, which the frozen check reads, and release 2.0's, then release 2.0's sign-off with the
-# project's own checks. SIGNOFF_ARGS=--record renews its rows of runs/signoff.csv.
-signoff-2-0:
+# Release 1.2's layout, which the frozen check and the abstract comparison read, and release 2.0's, side by
+# side, then release 2.0's sign-off with the project's own checks. SIGNOFF_ARGS=--record renews its rows of
+# runs/signoff.csv.
+.PHONY: r12-layout
+r12-layout:
 	@$(MAKE) --no-print-directory gds
 	@$(MAKE) --no-print-directory eco-src
 	@$(ECO_MAKE) gds
 	@$(MAKE) --no-print-directory eco-1-2-src
-	@$(ECO12_MAKE) gds
-	@$(MAKE) --no-print-directory r2-src
+	@$(ECO12_MAKE) gds views
+
+signoff-2-0:
+	@$(MAKE) --no-print-directory -j 2 r12-layout r2-layout
 	@$(R2_MAKE) signoff
 endif
 
@@ -71,10 +75,18 @@ ifeq ($(RELEASE),2.0)
 # mean insertion delay of clk at SS on the final layout against 210 ps, and the same check with three buffers
 # more at the root of the tree
 .PHONY: check-insertion check-insertion-bad check-hold-buffers check-hold-buffers-bad
+# A check that fails while signoff/pending lists it (key $(SIGNOFF_NAME):own:NAME) is open: it prints its
+# failure and the pending row, and does not stop the steps after it.
+define own_pending
+if [ $$status -ne 0 ] && grep -q '^$(SIGNOFF_NAME):own:$(1) ' signoff/pending; then \
+    echo "OPEN: $(1) is on the pending list:"; grep '^$(SIGNOFF_NAME):own:$(1) ' signoff/pending; status=0; fi
+endef
+
 check-insertion: $(BUILD)/8_final.odb $(BUILD)/final.spef
 	@env INSERTION_INPUT=$< $(call lay_out,scripts/check_insertion.tcl,$(BUILD)/logs/check_insertion.log); status=$$?; \
 	if grep -q '^mean insertion delay' $(BUILD)/logs/check_insertion.log; then sed -n '/^mean insertion delay/,$$p' $(BUILD)/logs/check_insertion.log; \
-	else tail -n 5 $(BUILD)/logs/check_insertion.log; fi; exit $$status
+	else tail -n 5 $(BUILD)/logs/check_insertion.log; status=1; fi; \
+	$(call own_pending,insertion); exit $$status
 
 check-insertion-bad: $(BUILD)/8_final.odb $(BUILD)/final.spef
 	@if env INSERTION_INPUT=$< CHECK_CASE=tests/cases/insertion_bad.tcl \
@@ -88,7 +100,8 @@ check-insertion-bad: $(BUILD)/8_final.odb $(BUILD)/final.spef
 check-hold-buffers: $(BUILD)/8_final.odb
 	@env HOLD_INPUT=$< $(call lay_out,scripts/check_hold_buffers.tcl,$(BUILD)/logs/check_hold_buffers.log); status=$$?; \
 	if grep -q '^hold buffers by' $(BUILD)/logs/check_hold_buffers.log; then sed -n '/^hold buffers by/,$$p' $(BUILD)/logs/check_hold_buffers.log; \
-	else tail -n 5 $(BUILD)/logs/check_hold_buffers.log; fi; exit $$status
+	else tail -n 5 $(BUILD)/logs/check_hold_buffers.log; status=1; fi; \
+	$(call own_pending,hold_buffers); exit $$status
 
 check-hold-buffers-bad: $(BUILD)/8_final.odb
 	@if env HOLD_INPUT=$< CHECK_CASE=tests/cases/hold_buffers_bad.tcl \

@@ -8,6 +8,7 @@ set_wire_rc -clock -layer M5
 set_dont_use $dont_use
 set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
+keep_clock_tree
 
 # global route with the floorplan's layers; its M7 obstructions stay in the database and keep the cluster's
 # tracks free
@@ -22,11 +23,11 @@ with_output_to_variable routed {
 puts $routed
 set overflow [overflow_of $routed]
 
-# repair on global routes, which are then brought up to date; the clock tree stays as built
+# repair on global routes, which are then brought up to date
 proc repair_on_routes {args} {
     global_route -start_incremental
     repair_design
-    repair_timing {*}$args -skip_last_gasp
+    repair_timing {*}$args
     detailed_placement
     with_output_to_variable routed {
         global_route -end_incremental

@@ -26,5 +26,7 @@ set gate_pad_step 18.0
 set gate_pad_most 3
 # clock tree: the aim for clock pins at SS on placement's estimate, under the 75 ps limit for what routing adds
 set clock_slew_aim 60
-# and the most that a tree net may reach on that estimate when it takes another clock pin, a gate or a macro
-set clock_slew_accept 68
+# and the most that a tree net may reach on that estimate when it takes another clock pin, a gate or a macro:
+# the limit itself, since the upsizing that follows brings most nets back to the aim
+set clock_slew_accept 75
+set gate_pad_bias 10.0
