@@ -88,16 +88,16 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # slack, router violations, unrouted nets and check_setup of the final layout, against zero unless signoff/pending
-# lists the figure, and the same check on a summary with a negative slack
+# lists the figure, and the same check, with no pending list, on a summary with a negative slack
 .PHONY: check-flow check-flow-bad
 check-flow: $(REPORTS)/8_final_summary.txt
 	@tclsh scripts/check_flow.tcl $< signoff/pending
 
 check-flow-bad: $(REPORTS)/8_final_summary.txt
 	@sed 's/^setup_wns_slow_ps .*/setup_wns_slow_ps -1.0/' $< > $(REPORTS)/8_final_summary_bad.txt
-	@if tclsh scripts/check_flow.tcl $(REPORTS)/8_final_summary_bad.txt signoff/pending; \
+	@if tclsh scripts/check_flow.tcl $(REPORTS)/8_final_summary_bad.txt /dev/null; \
 	then echo "the flow check passed a negative slack"; exit 1; \
-	elif tclsh scripts/check_flow.tcl $(REPORTS)/8_final_summary_bad.txt signoff/pending | grep -q '^FAIL: setup_wns_slow_ps'; \
+	elif tclsh scripts/check_flow.tcl $(REPORTS)/8_final_summary_bad.txt /dev/null | grep -q '^FAIL: setup_wns_slow_ps'; \
 	then echo "the flow check failed on the bad case, as it must"; \
 	else echo "the flow check stopped without a verdict"; exit 1; fi
 

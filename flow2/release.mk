@@ -75,11 +75,11 @@ ifeq ($(RELEASE),2.0)
 # mean insertion delay of clk at SS on the final layout against 210 ps, and the same check with three buffers
 # more at the root of the tree
 .PHONY: check-insertion check-insertion-bad check-hold-buffers check-hold-buffers-bad
-# A check that fails while signoff/pending lists it (key $(SIGNOFF_NAME):own:NAME) is open: it prints its
+# A check that fails while signoff/pending lists it (key own:$(SIGNOFF_NAME):NAME) is open: it prints its
 # failure and the pending row, and does not stop the steps after it.
 define own_pending
-if [ $$status -ne 0 ] && grep -q '^$(SIGNOFF_NAME):own:$(1) ' signoff/pending; then \
-    echo "OPEN: $(1) is on the pending list:"; grep '^$(SIGNOFF_NAME):own:$(1) ' signoff/pending; status=0; fi
+if [ $$status -ne 0 ] && grep -q '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; then \
+    echo "OPEN: $(1) is on the pending list:"; grep '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; status=0; fi
 endef
 
 check-insertion: $(BUILD)/8_final.odb $(BUILD)/final.spef

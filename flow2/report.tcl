@@ -9,9 +9,27 @@ source $platform/setRC.tcl
 read_spef -corner slow $build/final.spef
 read_spef -corner fast $build/final.spef
 
-# lines of check_setup (unconstrained endpoints, unclocked registers, loops), and signal nets without a wire
-with_output_to_variable text { check_setup }
-set setup_lines [llength [regexp -all -inline -line {\S.*} $text]]
+# Lines of check_setup (unconstrained endpoints, unclocked registers, loops), and signal nets without a wire.
+# The spare flops' clock pins are tied low until a fix uses them, so they are counted apart; any other pin in
+# that group counts as a line.
+source flow/eco_settings.tcl
+with_output_to_variable text { check_setup -verbose }
+set setup_lines 0
+set spare_unclocked 0
+set group ""
+foreach line [split $text \n] {
+    if {[regexp {^Warning: There (?:is|are) \d+ unclocked register} $line]} {
+        set group unclocked
+        continue
+    }
+    if {[regexp {^\S} $line]} { set group "" }
+    if {![regexp {\S} $line]} continue
+    if {$group eq "unclocked" && [regexp "^\\s+${spare_prefix}_\\d+_\\w+/CLK\$" $line]} {
+        incr spare_unclocked
+        continue
+    }
+    incr setup_lines
+}
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -21,4 +39,4 @@ foreach net [[ord::get_db_block] getNets] {
 set summary [open $reports/7_eco_summary.txt]
 regexp -line {^router_violations (\d+)} [read $summary] -> violations
 close $summary
-report_stage 8_final [list check_setup_lines $setup_lines unrouted_nets $unrouted router_violations $violations]
+report_stage 8_final [list check_setup_lines $setup_lines spare_unclocked_pins $spare_unclocked unrouted_nets $unrouted router_violations $violations]

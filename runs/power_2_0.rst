@@ -21,7 +21,9 @@ clocks (the port skew) and record (no rows yet), with setup +21.3 ps, hold
 +5.6 ps, IR drop 1.20%, 144.3 mW and 13,610.8 um2 (goals passed). r2h's ECO stage had no ``scan_en``
 buffers for the clock gates; the flow as committed gives them to the gates
 whose test enable misses setup (run r2i and its repeat r2n), which changes
-the ECO's cells and nets and was not signed off. The tables by group are written by
+the ECO's cells and nets; its layout (r2n, the same as r2i) had sign-off's
+slack and electrical checks only: setup -3.0 ps at SS on nine gates' test
+enables, electrical passed. The tables by group are written by
 ``scripts/power_table.py`` (``make power-table`` and ``make power-table
 POWER_RELEASE=1.2``) from sign-off's ``power/instances.tsv`` and the final
 DEF; the script stops on a cell that is in one and not the other, and its
@@ -113,8 +115,9 @@ The gates' test enables are the thinnest paths of release 2.0: 189 gates
 hang on the branch of ``scan_en`` that the gates and the macro enables share,
 which repair built into a chain of ten inverters, and the gates sit about 100
 ps early on the tree. The ECO stage gives each gate whose ``scan_en`` input
-has less than 6 ps of setup slack two buffers of its own from the port (23
-gates in r2k); with 9 gates (r2i) three ends still missed by up to 1.5 ps.
+misses setup two buffers of its own from the port (9 gates in r2i and r2n,
+whose layouts are the same); three other gates' test enables then missed by
+up to 1.5 ps on the flow's timer (Worst paths).
 
 Floorplan
 ---------
@@ -163,7 +166,7 @@ The aim of 210 ps of mean insertion at SS was missed; the check
      - the flops right under the trunk at 170 to 182 ps below it, but the
        branches behind the gates unbalanced (up to 423 ps) and 158 clock pins
        over the limit; not taken further
-   * - gated branches moved, padded and lifted toward the mean (r2h to r2k)
+   * - gated branches moved, padded and lifted toward the mean (r2g, r2h)
      - gates left 30 to 40 ps late or early by the tree builder
      - 258.1 ps at SS, within 33.9 ps of the mean for every flop, as the
        port budgets need
@@ -344,9 +347,9 @@ repaired.
 
 The ECO stage's remedy, two buffers of its own from the port for each gate
 whose test enable misses setup, was tried three ways. Gates under 0 ps (9
-gates, r2i): the ECO routed clean, and three other gates' test enables then
-missed by 0.6 to 1.5 ps on the flow's timer, which reads about 2 ps better
-than sign-off. Gates under 6 ps (23 gates, r2j and r2l) and under 3 ps (14
+gates, r2i and r2n): the ECO routed clean, and other gates' test enables
+then missed, by 0.6 to 1.5 ps on the flow's timer and by up to 3.0 ps (nine
+ends, 12.9 ps in all) at sign-off. Gates under 6 ps (23 gates, r2j and r2l) and under 3 ps (14
 gates, r2m): the ECO's detailed routing left 41 to 1,014 violations beside
 the pin strips of banks 3 and 4, where the rerouted branches of ``scan_en``
 pass, after four calls, and the extraction stopped on the shorts. The flow as
@@ -364,9 +367,9 @@ early leaves and passed the port skew, misses on the gates' test enables.
 What failed or was not checked
 ==============================
 
-- Setup at SS is missed by 5.9 ps on ``scan_en`` into the clock gates' test
-  enables (r2h); the ECO remedy as committed (r2i, r2n) was not signed off,
-  and its flow figure was still -1.5 ps. The pending list holds it.
+- Setup at SS is missed on ``scan_en`` into the clock gates' test enables:
+  -5.9 ps in r2h, -3.0 ps on nine ends with the ECO remedy as committed
+  (r2n). The pending list holds it.
 - The insertion aim (210 ps at SS) was missed after three attempts; the
   pending list holds it with its best figure.
 - Release 2.0 has no whole sign-off of the committed flow, no record run

@@ -355,3 +355,53 @@ First full pass, and those of the closure in the record Closure.
      - 93,385
      - 14,541
      - release 1.2
+   * - release 2.0 r2a, clock gating, first flow2
+     - final, partial sign-off
+     - +3.3
+     - 0
+     - +2.2
+     - 0
+     - 0
+     - 81,770
+     - 13,666
+     - Release 2.0: power and area
+   * - release 2.0 r2b, scan order by arrival, gate pads and climbs, repair without clock changes
+     - final
+     - -12.6
+     - -45.6
+     - +0.2
+     - 0
+     - 0
+     - 82,157
+     - 13,700
+     - Release 2.0: power and area
+   * - release 2.0 r2g, hold in the ECO alone, clock tree kept, gate pads 10 ps after the mean
+     - GDS, sign-off
+     - +19.6
+     - 0
+     - +6.0
+     - 0
+     - 0
+     - 80,943
+     - 13,611
+     - Release 2.0: power and area
+   * - release 2.0 r2h, early leaves padded too
+     - GDS, partial sign-off
+     - -4.0
+     - -6.7
+     - +6.1
+     - 0
+     - 0
+     - 81,311
+     - 13,607
+     - Release 2.0: power and area
+   * - release 2.0 r2i, ECO buffers for 9 gates' scan_en
+     - final
+     - -1.5
+     - -3.0
+     - +6.0
+     - 0
+     - 0
+     - 81,308
+     - 13,611
+     - Release 2.0: power and area
