@@ -323,3 +323,5 @@ include eco/eco.mk
 include eco/eco_1_2.mk
 # release 2.0: clock gating and a new layout of release 1.2's function
 include flow2/release.mk
+# the proof of release 2.0's clock gates and their hand mutants
+include flow2/gating.mk

@@ -364,6 +364,46 @@ flops up to 41 ps before the mean at SS), while r2h, which also delays the
 early leaves and passed the port skew, misses on the gates' test enables.
 ``signoff/pending`` lists the setup miss.
 
+Gating proof and mutants
+========================
+
+``make equiv-gating`` proves release 2.0's RTL equal to release 1.2's with each
+added gate modelled as the load enable that it replaces (the checker's
+``clock_gates: as_enables``, ``tools/gating/job.yaml``), registers paired by
+name, ``scan_en`` at 0 and the macros compared at their pins. The exact and
+covering gates are proved register by register against release 1.2's
+reference, on a copy of release 2.0 whose held gates are tied open
+(``tests/gating/open_gates.py``). The held gates, whose registers release 1.2
+loaded at every edge, are proved on a formal model of release 2.0's netlist in
+generic gates (``tests/gating/held_model.py``, ``held_formal.sv``,
+``held.sby``): from the end of a reset of at least four edges, a flop behind a
+held gate has its data input equal to its value at every edge at which the
+gate is closed. Run on the committed patch with ``THREADS=4``: every step
+passed (enables equal; the five held gate texts proved, by property-directed
+reachability or by k-induction), about 13 minutes. ``make equiv-gating-bad``
+weakens the holding register's gate and a warp's mask gate
+(``tests/cases/gating_weak_enable.patch``, ``gating_weak_held.patch``) and
+expects both proofs to fail; it failed on both when it was run (about 8
+minutes, one thread). The proof leaves out the shift mode, clock glitches,
+the macros' contents and the state before the first reset.
+
+``make gating-mutants`` makes three hand mutants of each of the 24 new gate
+texts (enable stuck at 1, stuck at 0, taken one cycle late; copies in a
+generate loop are mutated together) and runs sign-off's bench check on each.
+The bench caught 53 of 72. Of the 19 survivors, 15 are stuck-on mutants of
+covering and held gates, whose flops keep their exact load in the data
+input; ``make equiv-gating-on`` proves each equal to release 1.2, except two
+runs that ended without an answer (``u_fresh_gate`` and the address rows
+stuck on), which stay listed. The other four change a register's timing and
+are caught by the assertions of an extra bench of its own,
+``tests/gating/vl_gating_checks.sv`` bound into the selector, the control
+registers and the AXI front end (``tests/gating/extra_bench.toml``, runs
+``+test=masks``, ``+test=axi`` and ``+test=reset +seed=5``), whose bad case is ``make gating-checks-bad``
+(the group gate taken one cycle late). The
+mutant runs and the extra bench were run before the patch's last comment
+change, outside CI, not in the final build folder; sign-off's bench check
+does not run the extra bench, so these four are caught only there.
+
 What failed or was not checked
 ==============================
 
@@ -378,8 +418,9 @@ What failed or was not checked
   reset, views, hand-off and its check, the abstract comparison, the spare
   check) were not run on release 2.0's layout; the hold-buffer, insertion,
   slack-share, leakage and SLVT checks were run on r2h.
-- The equivalence of release 2.0's RTL with release 1.2's and the gating
-  mutants are given in Gating proof and mutants below, with what each covers.
+- Two stuck-on mutants ended without an answer in the equivalence checker,
+  and four timing mutants are caught only by the extra bench's assertions
+  (Gating proof and mutants).
 - No threshold swap or downsizing was made, so the leakage fell only by the
   removed cells.
 - The repair buffers were not cut at their causes; the port buffers and the
