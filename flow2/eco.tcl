@@ -10,9 +10,11 @@ set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
 keep_clock_tree
 set block [ord::get_db_block]
+set scan_en_gate_root BUFx16f_ASAP7_75t_L
 set scan_en_gate_buffer BUFx8_ASAP7_75t_L
 set scan_en_gate_repeater BUFx16f_ASAP7_75t_L
-set scan_en_gate_slack 0
+set scan_en_gate_slack 3
+set scan_en_gate_reach 30.0
 
 # The round is decided on the routed layout's parasitics from the same extractor and rules as sign-off's
 # (scripts/extract.tcl), since the router's own extraction read about 8% more wire capacitance and the worst
@@ -44,44 +46,79 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
     }
     global_route -start_incremental
 
-    # A clock gate whose scan_en input has less setup slack than scan_en_gate_slack takes scan_en straight
-    # from the port through two buffers of its own, one beside the port and one halfway to the gate: the
-    # repaired branch of the gates' test enables grew deep with the 189 gates of release 2.0, and the gates sit
-    # early on the tree
+    # The clock gates whose scan_en input has less setup slack than scan_en_gate_slack before the round take
+    # scan_en from the port through a buffer beside it and two buffers of their own, one beside the port and one
+    # halfway to the gate; gates within scan_en_gate_reach of each other share the two. The repaired tree of
+    # the gates' test enables is nine levels deep under the 18,031 flops of release 2.0, and the gates sit up
+    # to 130 ps early on the clock tree. The shared buffer at the port keeps the port's own load as it was, since
+    # each buffer on the port net slows every path of scan_en (release 2.0 record, Worst paths).
     set port_net [[$block findBTerm scan_en] getNet]
     set port_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
     set dbu [$block getDbUnitsPerMicron]
-    set rewired_nets {}
-    set fast_gates 0
+    set x0 [expr {[$port_box xMax] + round($macro_enable_inset * $dbu)}]
+    set y0 [$port_box yMin]
+    set reach [expr {round($scan_en_gate_reach * $dbu)}]
+    set groups {}
     foreach inst [$block getInsts] {
         if {![string match ICG* [[$inst getMaster] getName]]} continue
-        set pin [get_pins [$inst getName]/SE]
-        set slack [get_property $pin slack_max]
+        set slack [get_property [get_pins [$inst getName]/SE] slack_max]
         if {![string is double -strict $slack] || $slack >= $scan_en_gate_slack} continue
-        set term [$inst findITerm SE]
-        lappend rewired_nets [$term getNet]
-        set near [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_buffer] scan_en_gate_${fast_gates}_0]
-        set far [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_repeater] scan_en_gate_${fast_gates}_1]
-        set near_net [odb::dbNet_create $block scan_en_gate_${fast_gates}_near]
-        set far_net [odb::dbNet_create $block scan_en_gate_${fast_gates}_far]
-        set x0 [expr {[$port_box xMax] + round($macro_enable_inset * $dbu)}]
-        set y0 [$port_box yMin]
         set box [$inst getBBox]
+        set x [$box xMin]
+        set y [$box yMin]
+        set joined 0
+        for {set g 0} {$g < [llength $groups]} {incr g} {
+            lassign [lindex [lindex $groups $g] 0] first fx fy
+            if {abs($x - $fx) + abs($y - $fy) <= $reach} {
+                lset groups $g [concat [lindex $groups $g] [list [list $inst $x $y]]]
+                set joined 1
+                break
+            }
+        }
+        if {!$joined} { lappend groups [list [list $inst $x $y]] }
+    }
+    set rewired_nets {}
+    set fast_gates 0
+    if {[llength $groups]} {
+        set root [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_root] scan_en_gate_root]
+        set root_net [odb::dbNet_create $block scan_en_gate_root_net]
+        $root setLocation $x0 $y0
+        $root setPlacementStatus PLACED
+        set held [$port_net isDoNotTouch]
+        $port_net setDoNotTouch 0
+        [$root findITerm A] connect $port_net
+        $port_net setDoNotTouch $held
+        [$root findITerm Y] connect $root_net
+    }
+    set chains 0
+    foreach group $groups {
+        set gx [expr {round([tcl::mathop::+ {*}[lmap gate $group { lindex $gate 1 }]] / double([llength $group]))}]
+        set gy [expr {round([tcl::mathop::+ {*}[lmap gate $group { lindex $gate 2 }]] / double([llength $group]))}]
+        set near [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_buffer] scan_en_gate_${chains}_0]
+        set far [odb::dbInst_create $block [[ord::get_db] findMaster $scan_en_gate_repeater] scan_en_gate_${chains}_1]
+        set near_net [odb::dbNet_create $block scan_en_gate_${chains}_near]
+        set far_net [odb::dbNet_create $block scan_en_gate_${chains}_far]
         $near setLocation $x0 $y0
-        $far setLocation [expr {($x0 + [$box xMin]) / 2}] [expr {($y0 + [$box yMin]) / 2}]
+        $far setLocation [expr {($x0 + $gx) / 2}] [expr {($y0 + $gy) / 2}]
         foreach buffer [list $near $far] { $buffer setPlacementStatus PLACED }
-        set held [list $inst [$inst isDoNotTouch] [$term getNet] [[$term getNet] isDoNotTouch] $port_net [$port_net isDoNotTouch]]
-        foreach {object state} $held { $object setDoNotTouch 0 }
-        [$near findITerm A] connect $port_net
+        [$near findITerm A] connect $root_net
         [$near findITerm Y] connect $near_net
         [$far findITerm A] connect $near_net
         [$far findITerm Y] connect $far_net
-        $term disconnect
-        $term connect $far_net
-        foreach {object state} $held { $object setDoNotTouch $state }
-        incr fast_gates
+        foreach gate $group {
+            set inst [lindex $gate 0]
+            set term [$inst findITerm SE]
+            lappend rewired_nets [$term getNet]
+            set held [list $inst [$inst isDoNotTouch] [$term getNet] [[$term getNet] isDoNotTouch]]
+            foreach {object state} $held { $object setDoNotTouch 0 }
+            $term disconnect
+            $term connect $far_net
+            foreach {object state} $held { $object setDoNotTouch $state }
+            incr fast_gates
+        }
+        incr chains
     }
-    puts "eco: $fast_gates clock gates take scan_en through buffers of their own"
+    puts "eco: $fast_gates clock gates take scan_en through $chains chains of buffers of their own"
     repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
     if {min($hold_fast, $hold_slow) < $hold_margin} {
         repair_timing -setup -setup_margin $eco_setup_margin -hold -hold_margin $hold_margin -hold_missed_only
