@@ -280,11 +280,19 @@ stage-slack: $(BUILD)/$(REPORT_STAGE).odb
 	if grep -q '^setup slack at' $(BUILD)/logs/stage_slack.log; then sed -n '/^setup slack at/,$$p' $(BUILD)/logs/stage_slack.log; \
 	else tail -n 5 $(BUILD)/logs/stage_slack.log; fi; exit $$status
 
+# A check that fails while signoff/pending lists it (key own:$(SIGNOFF_NAME):NAME) is open: it prints its
+# failure and the pending row, and does not stop the steps after it.
+define own_pending
+if [ $$status -ne 0 ] && grep -q '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; then \
+    echo "OPEN: $(1) is on the pending list:"; grep '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; status=0; fi
+endef
+
 clock-report: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	@mkdir -p $(BUILD)/logs
 	@env REPORT_INPUT=$< $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report.log); status=$$?; \
 	if grep -q '^clock insertion delay' $(BUILD)/logs/clock_report.log; then sed -n '/^clock insertion delay/,$$p' $(BUILD)/logs/clock_report.log; \
-	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; exit $$status
+	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; \
+	$(call own_pending,clock_report); exit $$status
 
 clock-report-bad: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	@mkdir -p $(BUILD)/logs

@@ -60,7 +60,7 @@ endif
 
 ifeq ($(RELEASE),2.0)
 $(SUMS)/2_floorplan.sum: flow2/pins.tcl
-HANDOFF_SETTINGS += flow2/pins.tcl scripts/pin_places.py eco/rtl_2_0.patch flow2/release.mk $(wildcard flow2/*.tcl flow2/*.mk) signoff/$(TOP)_2_0.toml
+HANDOFF_SETTINGS += flow2/pins.tcl scripts/pin_places.py eco/rtl_2_0.patch $(wildcard flow2/*.tcl flow2/*.mk) signoff/$(TOP)_2_0.toml
 endif
 
 ifeq ($(RELEASE)$(ECO_LAYOUT),)
@@ -75,13 +75,6 @@ ifeq ($(RELEASE),2.0)
 # mean insertion delay of clk at SS on the final layout against 210 ps, and the same check with three buffers
 # more at the root of the tree
 .PHONY: check-insertion check-insertion-bad check-hold-buffers check-hold-buffers-bad
-# A check that fails while signoff/pending lists it (key own:$(SIGNOFF_NAME):NAME) is open: it prints its
-# failure and the pending row, and does not stop the steps after it.
-define own_pending
-if [ $$status -ne 0 ] && grep -q '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; then \
-    echo "OPEN: $(1) is on the pending list:"; grep '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; status=0; fi
-endef
-
 check-insertion: $(BUILD)/8_final.odb $(BUILD)/final.spef
 	@env INSERTION_INPUT=$< $(call lay_out,scripts/check_insertion.tcl,$(BUILD)/logs/check_insertion.log); status=$$?; \
 	if grep -q '^mean insertion delay' $(BUILD)/logs/check_insertion.log; then sed -n '/^mean insertion delay/,$$p' $(BUILD)/logs/check_insertion.log; \

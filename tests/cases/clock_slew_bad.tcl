@@ -9,4 +9,6 @@ while {true} {
     set net [[$root findITerm Y] getNet]
     if {[llength [$net getITerms]] > 2} break
 }
+# release 2.0 keeps its tree dont_touch through repair
+$root setDoNotTouch 0
 $root swapMaster [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
