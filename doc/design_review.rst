@@ -196,8 +196,9 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - ``make check`` runs release 2.0's function checks and layout in place of
        release 1.0's, whose RTL and layout are locked and signed off, and the
        benches of releases 1.1 and 1.2 alone.
-     - the time of each part of ``make check`` as measured so far (runs,
-       Release 2.0: power and area, Run time); the whole was not timed yet
+     - CI's run of ``make check`` on commit 375e845, 40.6 min in all, and the
+       parts as timed on this machine (runs, Release 2.0: power and area, Run
+       time)
    * - P2
      - A gating mutant that the locked bench does not catch cannot get a better
        test in the bench.
@@ -215,7 +216,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        insertion delays at every corner, which the cluster must balance again;
        ``axi_clk`` stays balanced to ``clk``.
      - the integration notes, Release 2.0, with both clocks' insertion delays
-       at each corner from ``make r2-step-check-insertion`` on run r2h
+       at each corner from ``make r2-step-check-insertion`` in release 2.0's
+       record run, with its hand-off set and check
    * - P4
      - Registers whose load depends on ``mem_a_ready`` or ``mem_w_ready``
        (340 ps into the cycle) cannot be gated by that condition.
@@ -224,7 +226,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        the exact load kept in the data multiplexer (covering gates), and their
        gates' enable slack is read at SS.
      - the specification, Clock gating in release 2.0; the gate table
-       ``tests/gating/gates.tsv``; sign-off's slack check of runs r2g and r2h,
+       ``tests/gating/gates.tsv``; sign-off's slack check of runs r2g and r2h and
+       of the record run,
        which found no gate enable short of setup at SS
    * - P5
      - Slack spent on threshold swaps and downsizing removes the spare field's
@@ -233,5 +236,6 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - Release 2.0 keeps the share of flop data inputs with 102 ps of setup slack
        at SS that the specification's reach rests on, and derives its own reach
        from its final slack.
-     - ``make r2-step-slack-share`` on run r2h (84.5% against release 1.2's
-       83.8%); the specification, Spare cells
+     - ``make r2-step-slack-share`` in release 2.0's record run (84.5%, 15,187
+       of 17,983, against release 1.2's 83.8%); the specification, Spare
+       cells

@@ -689,8 +689,15 @@ as in release 1.2 from the end of a reset, so software cannot tell the two
 releases apart by the ID or by any register. The layout is built in
 ``build/vlane_2_0``; ``make r2-step-handoff`` gathers its hand-off set there,
 and ``make signoff-2-0`` rebuilds releases 1.0 to 1.2 and release 2.0, then
-release 2.0's sign-off. Release 2.0 is not yet signed off (README, Release),
-and no hand-off set of it has been made.
+release 2.0's sign-off and the project's own checks, the hand-off set and
+its check among them. Release 2.0 is signed off (README, Release); its
+record run made the hand-off set (73 files), and the hand-off check timed
+its netlist, parasitics and constraints in both modes at the three corners
+to within 0.5 ps of the committed constraints (every port within 0.000 ps).
+The clock-path transition of one tree net inside the lane is over the
+specification's 75 ps (97.0 ps at SS at eight leaf-buffer inputs), which
+sign-off's clocks check does not see and the README lists as open; it is
+internal to the lane and changes no port timing.
 
 What changes for the cluster
 ----------------------------
@@ -700,15 +707,16 @@ cluster's tree must be balanced again against release 2.0's views before a
 cluster with release 2.0 lanes is timed; a tree balanced for release 1.2
 would clock release 2.0's flops at other times than the port budgets assume.
 ``axi_clk`` is still balanced to ``clk`` inside the lane. The figures below
-are from the development run r2h of the release 2.0 record; the views of the
-signed-off layout will give the cluster's figures.
+are from release 2.0's record run (``make r2-step-check-insertion`` and the
+clock report on its final layout), from which the timing views of its
+hand-off set were written.
 
 .. list-table:: Mean clock insertion delay at the flops (ps)
    :header-rows: 1
 
    * - clock, corner
      - release 1.2
-     - release 2.0 (r2h)
+     - release 2.0
    * - ``clk``, SS
      - 262.5
      - 258.1
@@ -720,7 +728,7 @@ signed-off layout will give the cluster's figures.
      - 162.7
    * - ``axi_clk``, SS
      - 266.4
-     - 266.2
+     - 266.1
    * - ``axi_clk``, TT
      - 196.9
      - 197.6
@@ -738,6 +746,6 @@ Power
 -----
 
 At the sign-off workload release 2.0 draws 144.2 mW against release 1.2's
-165.4 mW (r2h), 107.4 mW of it in the macros, whose figure is an estimate.
+165.4 mW (record runs of both), 107.4 mW of it in the macros, whose figure is an estimate.
 The standard cells draw 36.8 mW against 57.9 mW, most of the saving in the
 flip-flops (17.3 against 32.4 mW) and the clock tree (8.6 against 14.9 mW).

@@ -11,19 +11,19 @@ built in ``build/vlane_2_0`` by its own flow (``flow2/``) from release 1.2's
 sources with ``eco/rtl_2_0.patch`` applied (``flow2/release.mk``).
 
 The release 1.2 figures are from its record run (runs, ECO 1.2; sign-off's
-per-instance power of that run). Release 2.0 has no record run yet. Its
-figures are from the development run r2h, a full build of release 2.0's flow
-with ``make r2-step-final THREADS=8`` and ``make r2-step-gds``, followed by
-``signoff run signoff/vlane_2_0.toml --only slack,clocks,electrical,power,goals``
-on a copy of its final files; the earlier run r2g had the whole sign-off but
-for an earlier clock tree: ``SIGNOFF FAIL vlane_2_0: 28 passed``, failed
-clocks (the port skew) and record (no rows yet), with setup +21.3 ps, hold
-+5.6 ps, IR drop 1.20%, 144.3 mW and 13,610.8 um2 (goals passed). r2h's ECO stage had no ``scan_en``
-buffers for the clock gates; the flow as committed gives them to the gates
-whose test enable misses setup (run r2i and its repeat r2n), which changes
-the ECO's cells and nets; its layout (r2n, the same as r2i) had sign-off's
-slack and electrical checks only: setup -3.0 ps at SS on nine gates' test
-enables, electrical passed. The tables by group are written by
+per-instance power of that run). The release 2.0 figures are from its record
+run, ``make signoff-2-0 THREADS=8 SIGNOFF_ARGS=--record`` on commit 6cdeece
+(flow run r2r, whose layout the build folder held): ``SIGNOFF PASS vlane_2_0:
+29 passed`` (antenna, rebuilt, levels, faults and record not applicable; the
+record check wrote 19 figures to ``runs/signoff.csv``), then the project's
+own steps, of which the clock report (tree pins over the 75 ps slew limit)
+failed and its bad case stopped on the kept tree; with that case mended and
+the clock report's miss on the pending list, the own steps were run again on
+the same layout and passed (Sign-off of release 2.0 below). Earlier
+development runs are named where their figures are used: r2g had the whole
+sign-off with an earlier clock tree (``SIGNOFF FAIL vlane_2_0: 28 passed``,
+failed the port skew and record), r2h the committed tree without the ECO's
+``scan_en`` chains (setup -5.9 ps), r2n the first chains (setup -3.0 ps). The tables by group are written by
 ``scripts/power_table.py`` (``make power-table`` and ``make power-table
 POWER_RELEASE=1.2``) from sign-off's ``power/instances.tsv`` and the final
 DEF; the script stops on a cell that is in one and not the other, and its
@@ -109,15 +109,15 @@ No gate enable reads an input port, and the covering gates of the memory
 channel registers leave ``mem_a_ready`` and ``mem_w_ready`` on the data input
 only. At synthesis (ideal clocks, no wires) every enable had at least 252 ps
 of setup slack at SS, and on the routed layouts sign-off's slack check found
-no gate enable (ENA) among the misses: r2g passed, and r2h's three misses are
-test enables (SE).
+no gate enable (ENA) among the misses: r2g and the record run passed, and
+r2h's three misses were test enables (SE).
 The gates' test enables are the thinnest paths of release 2.0: 189 gates
 hang on the branch of ``scan_en`` that the gates and the macro enables share,
 which repair built into a chain of ten inverters, and the gates sit about 100
-ps early on the tree. The ECO stage gives each gate whose ``scan_en`` input
-misses setup two buffers of its own from the port (9 gates in r2i and r2n,
-whose layouts are the same); three other gates' test enables then missed by
-up to 1.5 ps on the flow's timer (Worst paths).
+ps early on the tree. The ECO stage takes the gates whose ``scan_en`` input
+is within 3 ps of a miss off that branch (6 gates in r2r) onto chains of
+their own from one buffer at the port (Worst paths); at sign-off the thinnest
+test enable has +3.0 ps.
 
 Floorplan
 ---------
@@ -130,10 +130,18 @@ um of wire and -314.5 ps with the memory unit south and pipe k under slice k,
 +14.2 ps as built; with pipe k over the whole slice the placer stopped
 (GPL-0301). Each pipe reads all eight banks and writes all sixteen macros,
 so the plan was redrawn from the data flow and release 2.0 places the units
-by their connections. ``runs/vlane_2_0_units.png`` shows where they went.
-Release 2.0's routed wire is 733,806 um against release 1.2's 737,560 um.
+by their connections. ``runs/vlane_2_0_units.png`` shows where they went in the record run (r2r).
+Release 2.0's routed wire is 734,785 um (record run) against release 1.2's
+737,560 um.
 
 .. image:: vlane_2_0_units.png
+   :width: 640
+
+The routed layout of the record run (r2r), drawn by ``make
+r2-step-record-pictures``: the register-file macros in four slices along the
+north edge, the stack macro (S) and the pins on the west and south edges.
+
+.. image:: vlane_2_0.png
    :width: 640
 
 Clock tree
@@ -149,6 +157,22 @@ fell from 14.9 to 8.6 (with the gates 9.3, sign-off's clock power) mW with 1,137
 
 The aim of 210 ps of mean insertion at SS was missed; the check
 (``make r2-step-check-insertion``) fails and ``signoff/pending`` lists it.
+
+The 75 ps limit on the clock path's transition is also missed, on one tree
+net: the project's clock report (``make r2-step-clock-report``) finds 8 tree
+pins over it at SS (97.0 ps at worst), 2 at TT (88.7 ps) and 2 at FF (87.3
+ps), all inputs of leaf buffers on ``clknet_4_1__f_clk``, whose 16 loads north
+of banks 4 and 5 are reached by 214 um of wire around the macros. Sign-off's
+clocks check passed (41.1 ps at the clock pins). The tree stage sizes each
+driver for a 60 ps aim on placement's estimate, which routing exceeded here,
+and repair keeps off the kept tree. Two ECO remedies were tried on r2n's
+routed layout: a copy of the net's ``BUFx24`` driver on the same input taking
+the 8 far pins (r2s) met the limit on both halves but slowed the net above to
+92 ps, and the round's repair, which had no parasitics for the new nets, left
+hold at -17.1 ps; a ``BUFx12f`` copy routed and extracted before the round
+(r2t) left 3 misses after the split, and the round's routing then detoured
+other nets (setup -45.7 ps, 10 slew misses). The flow as committed has
+neither, and ``signoff/pending`` lists the miss.
 
 .. list-table:: Attempts at the insertion aim (mean arrival of clk at the flops at SS, ps)
    :header-rows: 1
@@ -182,7 +206,7 @@ The aim of 210 ps of mean insertion at SS was missed; the check
      - 258.1, 196.8, 162.7
    * - ``axi_clk`` at SS, TT, FF
      - 266.4, 196.9, 156.0
-     - 266.2, 197.6, 158.0
+     - 266.1, 197.6, 158.0
    * - flop arrivals of ``clk`` at SS, furthest from the mean
      - within 33.9
      - -27.1 and +31.5, every flop within 33.9 (sign-off clocks passed)
@@ -199,7 +223,7 @@ the ECO stage on sign-off's extraction of the routed layout, with
 and stitches each scan chain leaf by leaf in falling clock arrival. Trial
 r2a, which repaired hold on the global routes, had 2,582 hold buffers, and
 r2b, which added the chain order, 2,790 on the global routes; r2g, the first
-with hold in the ECO alone, had 1,782.
+with hold in the ECO alone, had 1,782, and the record run (r2r) 1,713.
 
 .. list-table:: Hold buffers by the pins that their chains end at
    :header-rows: 1
@@ -209,28 +233,28 @@ with hold in the ECO alone, had 1,782.
      - release 2.0
    * - flop D pins
      - 1,970
-     - 870
+     - 851
    * - flop SI pins
      - 617
-     - 468
+     - 469
    * - macro inputs
      - 614
      - 223
    * - clock gate ENA and SE
      - 0
-     - 6
+     - 5
    * - output ports
      - 3
      - 0
    * - other logic
      - 773
-     - 152
+     - 154
    * - several kinds
      - 16
-     - 13
+     - 11
    * - all (the check's limit is 2,000)
      - 3,993
-     - 1,732
+     - 1,713
 
 .. list-table:: Repair buffers by name prefix (inferred from the names)
    :header-rows: 1
@@ -240,19 +264,19 @@ with hold in the ECO alone, had 1,782.
      - release 2.0
    * - ``rebuffer``, setup repair
      - 5,100
-     - 4,892
+     - 4,897
    * - ``output``, port buffers
      - 381
      - 381
    * - ``input``, port buffers
      - 291
-     - 258
+     - 257
    * - ``load_slew``, slew repair
      - 83
      - 83
    * - all
      - 5,855
-     - 5,614
+     - 5,618
 
 The repair buffers were read by name: ``rebuffer`` cells come from setup
 repair, ``input`` and ``output`` from ``buffer_ports``, ``load_slew`` from
@@ -266,10 +290,10 @@ Threshold and size
 
 No cell was swapped to RVT and no cell was sized down after routing. At TT
 the standard cells leak 0.143 mW (release 1.2: 0.144), and at the slow,
-hot corner (SS, 100 C) 1.254 mW (release 1.2: 1.273), by ``make leakage``
-from the libraries of each corner. SLVT is 2.9% of the standard cells
+hot corner (SS, 100 C) 1.256 mW (release 1.2: 1.273), by ``make leakage``
+from the libraries of each corner. SLVT is 3.0% of the standard cells
 (release 1.2: 2.8%). The share of flop data inputs with at least 102 ps of
-setup slack at SS is 84.5% (15,194 of 17,983) (``make r2-step-slack-share``; release 1.2:
+setup slack at SS is 84.5% (15,187 of 17,983) (``make r2-step-slack-share``; release 1.2:
 83.8%, release 1.0: 86.0%, the specification's figure), so the spare
 field's reach of 32 um rests on release 2.0's own slack as it did on release
 1.0's.
@@ -311,23 +335,23 @@ Before and after
      - 0.74 (189)
    * - hold buffers
      - 0.30 (3,993)
-     - 0.08 (1,732)
+     - 0.08 (1,713)
    * - repair buffers
      - 3.23 (5,855)
-     - 3.28 (5,614)
+     - 3.29 (5,618)
    * - other logic
      - 6.79 (63,342)
      - 6.75 (53,329)
    * - standard-cell area, um2 (the goal: at most 14,000)
      - 14,540.9 (93,385 cells)
-     - 13,606.8 (81,311 cells)
+     - 13,607.8 (81,305 cells)
    * - routed wire, um
      - 737,560
-     - 733,806
+     - 734,785
    * - worst setup slack at SS, ``func``
      - +5.3 ps
-     - -5.9 ps (``scan_en`` into bank 3's write gate); +88.8 at TT, +136.1
-       at FF
+     - +3.0 ps (``scan_en`` into bank 4's read gate of macro 1); +87.1 at TT,
+       +135.0 at FF
    * - worst hold slack, FF
      - +9.4 ps
      - +6.1 ps
@@ -335,90 +359,137 @@ Before and after
 Worst paths
 ===========
 
-At SS the thinnest paths are ``scan_en`` into the clock gates' test
-enables. In r2h three end at bank 3's write gate and its neighbours, -5.9 ps
-at worst: the port's input delay is 270 ps after the flops' mean arrival,
-the gate's clock arrives about 100 ps before it, and ``scan_en`` reaches the
-gate through the port's trunk and ten repair inverters (218 ps). The next
-paths, from the banks' operand registers through the crossbar into the pipes'
-operand registers, have about 8 ps. At FF the thinnest hold paths are the
-memory unit's address rows (+6.1 ps), on the margin to which hold was
-repaired.
+At SS the thinnest paths were ``scan_en`` into the clock gates' test
+enables. In r2h three ended at bank 3's write gate and its neighbours, -5.9
+ps at worst: the port's input delay is 270 ps after the flops' mean arrival,
+the gate's clock arrives about 100 to 130 ps before it, and ``scan_en``
+reaches the gate through the port's trunk and ten repair inverters (218 ps).
+So a gate's test enable has about 338 ps less its clock's lead on the mean
+for the whole way from the west edge, where the port is pinned, to the gate.
+At FF the thinnest hold paths are the memory unit's address rows (+6.1 ps),
+on the margin to which hold was repaired.
 
-The ECO stage's remedy, two buffers of its own from the port for each gate
-whose test enable misses setup, was tried three ways. Gates under 0 ps (9
-gates, r2i and r2n): the ECO routed clean, and other gates' test enables
-then missed, by 0.6 to 1.5 ps on the flow's timer and by up to 3.0 ps (nine
-ends, 12.9 ps in all) at sign-off. Gates under 6 ps (23 gates, r2j and r2l) and under 3 ps (14
-gates, r2m): the ECO's detailed routing left 41 to 1,014 violations beside
-the pin strips of banks 3 and 4, where the rerouted branches of ``scan_en``
-pass, after four calls, and the extraction stopped on the shorts. The flow as
-committed keeps the first way. The cause is not fully traced. Repair merges
-the gates' own ``scan_en`` branch into the flops' ``scan_en`` tree, since
-both carry the same signal, so the dedicated branch that release 1.0 gave
-the gates and macro enables drives a trunk buffer of the flops' tree in the
-final netlists of r2g and r2h (in release 1.0 it still drives its own
-repair buffers). Yet r2g, whose clock tree delayed early gates but not early
-leaves, met setup at sign-off (+21.3 ps) and failed only the port skew (364
-flops up to 41 ps before the mean at SS), while r2h, which also delays the
-early leaves and passed the port skew, misses on the gates' test enables.
-``signoff/pending`` lists the setup miss.
+The ECO stage's remedy, buffers of the gates' own from the port, was tried
+in seven ways; r2o to r2r ran the ECO stage alone on r2n's routed layout.
 
-Gating proof and mutants
-========================
+- Two buffers for each gate under 0 ps (9 gates, r2i and r2n): the ECO
+  routed clean, and other gates' test enables then missed, by 1.5 ps on the
+  flow's timer and by up to 3.0 ps (nine ends, 12.9 ps in all) at sign-off.
+  The cause was found later: each gate's first buffer hung on the port net,
+  whose load rose from 8.7 to 14.5 fF, which slowed every ``scan_en`` path by
+  about 15 ps at the port; and each gate was chosen after the previous
+  gate's edit, so the slowed port pulled further gates under 0 ps.
+- Gates under 6 ps (23 gates, r2j and r2l) and under 3 ps (14 gates, r2m):
+  the ECO's detailed routing left 41 to 1,014 violations beside the pin
+  strips of banks 3 and 4, where the rerouted branches pass, after four
+  calls, and the extraction stopped on the shorts.
+- A tree of the gates' own for the 73 gates within 25 ps of a miss, halved
+  across the gates' longer extent down to six gates a buffer (r2o): -31.6 ps
+  on the flow's timer. Repair put an inverter pair into most of its levels
+  (nine stages again to pipe 3) and a buffer at the port ahead of the flops'
+  tree, which cost the macro enables 28 ps.
+- A spine of buffers every 48 um from the port with a buffer for each 40 um
+  square of gates (r2p, 73 gates, 19 buffers): -51.0 ps. Each spine stage
+  drove 30 to 41 fF of wire and took 40 to 55 ps at SS, about 1 ps an um, so
+  the east gates, 250 um from the port, came later than through the flops'
+  tree.
+- One buffer at the port feeding the gates' own pairs, gates still chosen
+  one edit at a time (r2q, 7 gates): every gate test enable met by 5.6 ps or
+  more, but the incremental global route sent a net of 17 bank write-data
+  multiplexers around a detour of 201 um for 93 um, -39.9 ps on that path.
+- As r2q, with the gates chosen before any edit and gates within 30 um of
+  each other sharing a pair (r2r, 6 gates in 5 chains), which the flow now
+  uses: the ECO routed clean, every gate's test enable met by 5.5 ps or more
+  on the flow's timer, and the final report, on sign-off's extraction, has
+  setup +4.9 ps at SS and hold +6.1 ps at FF.
 
-``make equiv-gating`` proves release 2.0's RTL equal to release 1.2's with each
-added gate modelled as the load enable that it replaces (the checker's
-``clock_gates: as_enables``, ``tools/gating/job.yaml``), registers paired by
-name, ``scan_en`` at 0 and the macros compared at their pins. The exact and
-covering gates are proved register by register against release 1.2's
-reference, on a copy of release 2.0 whose held gates are tied open
-(``tests/gating/open_gates.py``). The held gates, whose registers release 1.2
-loaded at every edge, are proved on a formal model of release 2.0's netlist in
-generic gates (``tests/gating/held_model.py``, ``held_formal.sv``,
-``held.sby``): from the end of a reset of at least four edges, a flop behind a
-held gate has its data input equal to its value at every edge at which the
-gate is closed. Run on the committed patch with ``THREADS=4``: every step
-passed (enables equal; the five held gate texts proved, by property-directed
-reachability or by k-induction), about 13 minutes. ``make equiv-gating-bad``
-weakens the holding register's gate and a warp's mask gate
-(``tests/cases/gating_weak_enable.patch``, ``gating_weak_held.patch``) and
-expects both proofs to fail; it failed on both when it was run (about 8
-minutes, one thread). The proof leaves out the shift mode, clock glitches,
-the macros' contents and the state before the first reset.
+Repair merges the gates' own ``scan_en`` branch of the place stage into the
+flops' tree, since both carry the same signal, so the dedicated branch that
+release 1.0 gave the gates and macro enables drives a trunk buffer of the
+flops' tree in the final netlists (in release 1.0 it still drives its own
+repair buffers); the ECO's chains are made after the last repair of that
+branch.
 
-``make gating-mutants`` makes three hand mutants of each of the 24 new gate
-texts (enable stuck at 1, stuck at 0, taken one cycle late; copies in a
-generate loop are mutated together) and runs sign-off's bench check on each.
-The bench caught 53 of 72. Of the 19 survivors, 15 are stuck-on mutants of
-covering and held gates, whose flops keep their exact load in the data
-input; ``make equiv-gating-on`` proved each equal to release 1.2 (5 min 24 s;
-two of them, ``u_sticky_gate`` and ``u_response_gate``, are listed as exact
-in the gate table but keep their value on the data input). The other four
-change a register's timing and
-are caught by the assertions of an extra bench of its own,
-``tests/gating/vl_gating_checks.sv`` bound into the selector, the control
-registers and the AXI front end (``tests/gating/extra_bench.toml``, runs
-``+test=masks``, ``+test=axi`` and ``+test=reset +seed=5``), whose bad case is ``make gating-checks-bad``
-(the group gate taken one cycle late). The
-mutant runs and the extra bench were run before the patch's last comment
-change, outside CI, not in the final build folder; sign-off's bench check
-does not run the extra bench, so these four are caught only there.
+Sign-off of release 2.0
+=======================
+
+The record run, ``make signoff-2-0 THREADS=8 SIGNOFF_ARGS=--record`` on
+commit 6cdeece, found releases 1.0 to 1.2 and release 2.0 (flow run r2r)
+built and ran the whole sign-off of ``signoff/vlane_2_0.toml``. Its lines, in
+the order they ended (seconds from the start)::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  size         2 of 2 items passed, 78 s
+    PASS  placement    4 of 4 items passed, 106 s
+    PASS  structure    7 of 7 items passed, 108 s
+    PASS  design       14 of 14 items passed, 279 s
+    PASS  frozen       4 of 4 items passed, 480 s
+    PASS  bench        16 of 16 items passed, 482 s
+    PASS  equiv        6 of 6 items passed, 486 s
+    PASS  grid         7 of 7 items passed, 550 s
+    PASS  lvs          7 of 7 items passed, 611 s
+    PASS  electrical   13 of 13 items passed, 661 s
+    PASS  parasitics   3 of 3 items passed, 665 s
+    PASS  slack        36 of 36 items passed, 670 s
+    PASS  corners      11 of 11 items passed, 670 s
+    PASS  crossings    2 of 2 items passed, 708 s
+    PASS  coverage     3 of 3 items passed, 754 s
+    PASS  rtl          6 of 6 items passed, 1033 s
+    PASS  macros       11 of 11 items passed, 1138 s
+    PASS  routing      6 of 6 items passed, 1377 s
+    PASS  power        4 of 4 items passed, 1628 s
+    PASS  exceptions   3 of 3 items passed, 1695 s
+    PASS  constrained  19 of 19 items passed, 1696 s
+    PASS  clocks       16 of 16 items passed, 1696 s
+    PASS  sdc          21 of 21 items passed, 1697 s
+    PASS  gatesim      24 of 24 items passed, 1739 s
+    PASS  ir           2 of 2 items passed, 1854 s
+    PASS  drc          3 of 3 items passed, 1858 s
+    PASS  mutants      2 of 2 items passed, 1936 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        7 of 7 items passed, 0 s
+    N/A   record       19 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS vlane_2_0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Its figures: setup +2.985 ps at SS (``func``), +87.1 ps at TT, +135.0 ps at
+FF; hold +6.1 ps at FF, +8.6 ps at TT, +12.8 ps at SS; ``shift`` setup +2.6
+ns; power 144.186 mW (107.429 mW in the macros, an estimate); cell area
+13,607.8 um2; wire 734,785 um; IR drop 1.20% (8.4 mV); port skew 31.5 ps;
+clock slew 41.1 ps at the clock pins; mutants 93.3% (control 100%); lines
+100%, branches 98.9%; bench issue 8 cycles and write-back latency 10 in
+every test.
+
+Of the project's own steps that followed, the clock report failed (8 tree
+pins over the 75 ps clock-path limit at SS, Clock tree) and its bad case
+stopped with an error, since release 2.0 keeps its clock tree dont_touch and
+the case resized a tree buffer without clearing it. The case now clears it,
+the clock report's miss is on the pending list, and ``make
+r2-step-signoff-own`` ran every own step again on the same layout: 28 of
+28 passed, the insertion check and the clock report as open items. The
+own steps' figures: flow check setup +4.9 ps and hold +6.1 ps on sign-off's
+extraction; floorplan check 0 failed; SLVT 3.0%; stage slack +2.5 ps at SS;
+eight scan chains traced and shifted through at 5.0 ns; four-state reset
+with no unknown control output; views and hand-off (73 files), the hand-off
+check with every mode and corner within 0.5 ps of the committed constraints
+and every port within 0.000 ps; insertion 258.1 ps (open); hold buffers
+1,713 against 2,000; spare check 0 failed; the abstract's 684 pins, 722 pin
+shapes and 2,923 obstructions equal to release 1.2's; slack share 84.5%;
+leakage 0.143 mW at TT and 1.256 mW at SS, 100 C. Each own check's bad case
+failed as it must.
 
 What failed or was not checked
 ==============================
 
-- Setup at SS is missed on ``scan_en`` into the clock gates' test enables:
-  -5.9 ps in r2h, -3.0 ps on nine ends with the ECO remedy as committed
-  (r2n). The pending list holds it.
 - The insertion aim (210 ps at SS) was missed after three attempts; the
   pending list holds it with its best figure.
-- Release 2.0 has no whole sign-off of the committed flow, no record run
-  with ``--record``, no hand-off set and no release run from a clean
-  checkout. The own steps of ``make signoff-2-0`` (scan shift, four-state
-  reset, views, hand-off and its check, the abstract comparison, the spare
-  check) were not run on release 2.0's layout; the hold-buffer, insertion,
-  slack-share, leakage and SLVT checks were run on r2h.
+- The 75 ps clock-path transition is missed on one tree net (8 pins at SS,
+  97.0 ps at worst); the project's clock report fails and the pending list
+  holds it with two ECO attempts (Clock tree).
+- Setup at SS passes by 3.0 ps on ``scan_en`` into a bank read gate that the
+  ECO left on the flops' tree, and by 3.7 ps into the bank macros' enables.
+  The ECO's incremental routing detoured single nets in two of the seven
+  remedies tried (r2q, r2t), so a small change to the ECO's input can cost
+  tens of ps elsewhere; the flow as committed (r2r) has no such detour.
 - Four gating mutants (the group gate late, the fresh gate and the control
   registers' request gate stuck on, the AXI read data gate late) are caught
   only by the extra bench's assertions, which sign-off's bench check does not
@@ -437,12 +508,18 @@ Run time
 On this machine with ``THREADS=8`` and other runs beside it: synthesis 3 min,
 floorplan to placement 5 min, clock tree 8 to 10 min, global and detailed
 routing 10 to 25 min (two calls in r2h), ECO 6 to 25 min, fill, extraction,
-report and GDS 5 min. The partial sign-off of r2h took 34 min, most of it in
-the clocks check (2,039 s); r2g's whole sign-off took about 47 min.
+report and GDS 5 min; an ECO stage alone on a routed layout 2 to 4 min. The
+record run's sign-off took 1,936 s (32 min) with ``-j 8``, the clocks check
+among the last to end; its own steps about 25 min, 7 of them in the
+hand-off.
 
-CI, as ``make check`` now runs it, was not timed here. Its parts as measured
-in this work: release 2.0's function checks 9 min (``make
-check-function-2-0`` with ``THREADS=3``), the two benches of releases 1.1 and
-1.2 about 2.5 min each (release 1.2 record), release 2.0's flow to GDS about
-45 to 60 min with ``THREADS=8``, sign-off's early check 12.6 min with
-``THREADS=2``. That is over the 60-minute aim.
+CI, as ``make check`` now runs it (release 2.0's function checks, the
+benches of releases 1.1 and 1.2, release 2.0's flow at full size to its GDS
+with its checks and bad cases), passed on commit 375e845 in 2,435 s (40.6
+min) by CI's own count, within the 60-minute aim; CI keeps no log of a run
+that passed, so its parts were not timed there. Its parts as measured on this
+machine: release 2.0's function checks 9 min (``make check-function-2-0``
+with ``THREADS=3``), the two benches of releases 1.1 and 1.2 about 2.5 min
+each (release 1.2 record), release 2.0's flow to GDS about 45 to 60 min with
+``THREADS=8`` beside other runs, sign-off's early check 12.6 min with
+``THREADS=2``.

@@ -405,3 +405,63 @@ First full pass, and those of the closure in the record Closure.
      - 81,308
      - 13,611
      - Release 2.0: power and area
+   * - release 2.0 r2o, a halved tree of scan_en for 73 gates
+     - ECO on r2n's routing (router's extraction)
+     - -31.6
+     - -869.5
+     - +5.3
+     - 0
+     - 0
+     - not kept
+     - not kept
+     - Release 2.0: power and area
+   * - release 2.0 r2p, a spine of scan_en with a buffer a square
+     - ECO on r2n's routing (router's extraction)
+     - -51.0
+     - -1,009.9
+     - +5.6
+     - 0
+     - 0
+     - 81,313
+     - 13,608
+     - Release 2.0: power and area
+   * - release 2.0 r2q, one port buffer for the gates' pairs, gates chosen one edit at a time
+     - ECO on r2n's routing (router's extraction)
+     - -39.9
+     - -182.7
+     - +5.6
+     - 0
+     - 0
+     - 81,307
+     - 13,609
+     - Release 2.0: power and area
+   * - release 2.0 r2r, as r2q with the gates chosen before the edits, near gates sharing a pair (flow as committed)
+     - GDS, whole sign-off (record run)
+     - +4.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 81,305
+     - 13,608
+     - Release 2.0: power and area
+   * - release 2.0 r2s, r2r's ECO with the slow clock net split by a BUFx24 copy
+     - ECO on r2n's routing (router's extraction)
+     - -29.9
+     - -106.4
+     - -17.1
+     - 0
+     - 0
+     - 81,359
+     - 13,613
+     - Release 2.0: power and area
+   * - release 2.0 r2t, r2r's ECO with a BUFx12f copy routed and extracted before the round
+     - ECO on r2n's routing (router's extraction)
+     - -45.7
+     - -67.5
+     - +5.6
+     - 0
+     - 0
+     - 81,359
+     - 13,612
+     - Release 2.0: power and area

@@ -18,6 +18,25 @@ vlane,synth_cells,80220
 vlane,timed_endpoints,95632
 vlane,wire_length_um,733489
 vlane,writeback_latency_spread,0
+vlane_2_0,bench_full_issue_cycles,8
+vlane_2_0,bench_load_issue_cycles,8
+vlane_2_0,bench_mixed_issue_cycles,8
+vlane_2_0,bench_store_issue_cycles,8
+vlane_2_0,bench_writeback_latency_max,10
+vlane_2_0,bench_writeback_latency_min,10
+vlane_2_0,cell_area_um2,13607.8
+vlane_2_0,core_area_um2,28119.7
+vlane_2_0,die_area_um2,28868.9
+vlane_2_0,excepted_endpoints,0
+vlane_2_0,exceptions,1
+vlane_2_0,hold_slack_ns,0.006057
+vlane_2_0,period_ns,0.678
+vlane_2_0,power_mw,144.186
+vlane_2_0,setup_slack_ns,0.002985
+vlane_2_0,synth_cells,70986
+vlane_2_0,timed_endpoints,96118
+vlane_2_0,wire_length_um,734785
+vlane_2_0,writeback_latency_spread,0
 vlane_eco,bench_full_issue_cycles,8
 vlane_eco,bench_load_issue_cycles,8
 vlane_eco,bench_mixed_issue_cycles,8
