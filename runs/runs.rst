@@ -465,3 +465,13 @@ First full pass, and those of the closure in the record Closure.
      - 81,359
      - 13,612
      - Release 2.0: power and area
+   * - release 2.0 release run, commit 2a837c7 from a clean checkout (layout of r2r)
+     - GDS, whole sign-off
+     - +4.9
+     - 0
+     - +6.1
+     - 0
+     - 0
+     - 81,305
+     - 13,608
+     - Release 2.0
