@@ -197,8 +197,8 @@ and the test or run that covers it. Bench runs are named by their plusargs.
        release 1.0's, whose RTL and layout are locked and signed off, and the
        benches of releases 1.1 and 1.2 alone.
      - CI's run of ``make check`` on commit 375e845, 40.6 min in all, and the
-       parts as timed on this machine (runs, Release 2.0: power and area, Run
-       time)
+       parts as timed by ``.ci/run`` on a clean checkout of commit cb9d164
+       (runs, Release 2.0: power and area, Run time)
    * - P2
      - A gating mutant that the locked bench does not catch cannot get a better
        test in the bench.

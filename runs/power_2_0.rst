@@ -513,13 +513,32 @@ record run's sign-off took 1,936 s (32 min) with ``-j 8``, the clocks check
 among the last to end; its own steps about 25 min, 7 of them in the
 hand-off.
 
-CI, as ``make check`` now runs it (release 2.0's function checks, the
-benches of releases 1.1 and 1.2, release 2.0's flow at full size to its GDS
-with its checks and bad cases), passed on commit 375e845 in 2,435 s (40.6
-min) by CI's own count, within the 60-minute aim; CI keeps no log of a run
-that passed, so its parts were not timed there. Its parts as measured on this
-machine: release 2.0's function checks 9 min (``make check-function-2-0``
-with ``THREADS=3``), the two benches of releases 1.1 and 1.2 about 2.5 min
-each (release 1.2 record), release 2.0's flow to GDS about 45 to 60 min with
-``THREADS=8`` beside other runs, sign-off's early check 12.6 min with
-``THREADS=2``.
+CI, as ``make check`` runs it (release 2.0's function checks, the benches of
+releases 1.1 and 1.2, release 2.0's flow at full size to its GDS with its
+checks and bad cases), passed on commit 375e845 in 2,435 s (40.6 min) by
+CI's own count, within the 60-minute aim; CI keeps no log of a run that
+passed. Its parts were timed on this machine by ``.ci/run`` on a clean
+checkout of commit cb9d164 into an empty build folder, which passed
+(``check: 20 passed, 0 failed``) in about 40 minutes and built the same
+release 2.0 layout as the record run:
+
+.. list-table:: Parts of make check, THREADS=8, seconds
+   :header-rows: 1
+
+   * - step
+     - time
+   * - release 2.0's function checks (lock, design, bench, coverage, mutants)
+     - 319
+   * - release 1.1's bench on its patched RTL
+     - 98
+   * - release 1.2's bench on its patched RTL
+     - 97
+   * - release 2.0's flow, synthesis to GDS
+     - 1,408
+   * - sign-off's early check on the placed layout
+     - 270
+   * - equivalence of the final netlist
+     - 74
+   * - the other 14 checks and bad cases (flow, floorplan, SLVT, scan, four-state
+       reset, insertion and hold-buffer bad cases, spares)
+     - 121
