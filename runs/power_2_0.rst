@@ -364,7 +364,7 @@ enables. In r2h three ended at bank 3's write gate and its neighbours, -5.9
 ps at worst: the port's input delay is 270 ps after the flops' mean arrival,
 the gate's clock arrives about 100 to 130 ps before it, and ``scan_en``
 reaches the gate through the port's trunk and ten repair inverters (218 ps).
-So a gate's test enable has about 338 ps less its clock's lead on the mean
+So a gate's test enable has about 338 ps, less the time by which its clock comes before the mean,
 for the whole way from the west edge, where the port is pinned, to the gate.
 At FF the thinnest hold paths are the memory unit's address rows (+6.1 ps),
 on the margin to which hold was repaired.
