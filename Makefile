@@ -215,12 +215,15 @@ proofs:
 
 # continuous integration, in order, to the first failure
 CHECK := build/check
-# release 2.0's function checks, the benches of releases 1.1 and 1.2 (eco/eco_1_2.mk), and release 2.0's layout with
-# its checks (flow2/release.mk); release 1.0's RTL and layout are locked and signed off
+# release 2.1's function checks and the extra bench's runs on its RTL (flow21/checks.mk), the benches of releases
+# 1.1 and 1.2 (eco/eco_1_2.mk), and release 2.1's layout with its checks (flow21/release.mk); release 1.0's RTL
+# and layout are locked and signed off
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
-CHECK_STEPS := check-function-2-0 bench-eco bench-eco-1-2 $(addprefix r2-step-,gds check-flow check-flow-bad check-floorplan \
-    check-floorplan-bad check-early check-vt check-vt-bad equiv check-scan check-scan-bad check-xprop check-xprop-bad \
-    check-insertion-bad check-hold-buffers-bad check-spares check-spares-bad)
+CHECK_STEPS := check-function-2-1 gating-checks gating-checks-bad bench-eco bench-eco-1-2 $(addprefix r21-step-,gds \
+    check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv check-scan \
+    check-scan-bad check-xprop check-xprop-bad clock-report clock-report-bad check-insertion-bad check-hold-buffers \
+    check-hold-buffers-bad check-spares check-spares-bad check-test-enable check-test-enable-bad check-scan-gates-closed \
+    check-scan-gates-closed-bad slack-share-bar slack-share-bad)
 
 # $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1
 define run_steps
@@ -333,3 +336,5 @@ include eco/eco_1_2.mk
 include flow2/release.mk
 # the proof of release 2.0's clock gates and their hand mutants
 include flow2/gating.mk
+# release 2.1: release 2.0's netlist, its clock gates copied into the clock tree
+include flow21/release.mk

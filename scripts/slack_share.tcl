@@ -18,6 +18,9 @@ read_sdc constraints/func.sdc
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 
+# a known bad case changes the loaded layout
+if {[info exists ::env(CHECK_CASE)]} { source $::env(CHECK_CASE) }
+
 # setup slack at SS into the data input of every clocked flop; spare flops have no clock and are left out
 set floor 102.0
 set slacks {}
@@ -60,4 +63,21 @@ foreach label $labels count $counts {
     puts [format "%-16s %7d" $label $count]
 }
 puts "$untimed flop data inputs with no timed path, left out"
-puts [format "%.0f ps or more: %d of %d, %.1f%%" $floor $above [llength $slacks] [expr {100.0 * $above / [llength $slacks]}]]
+set share [expr {100.0 * $above / [llength $slacks]}]
+puts [format "%.0f ps or more: %d of %d, %.1f%%" $floor $above [llength $slacks] $share]
+
+# the bar, when one is set
+if {[info exists ::env(SHARE_FLOOR_PCT)]} {
+    set bar $::env(SHARE_FLOOR_PCT)
+    if {![string is double -strict $bar]} {
+        puts "FAIL: share bar '$bar' is not a percentage"
+        exit 1
+    }
+    if {$share >= $bar} {
+        puts [format "PASS: %.2f%% of flop data inputs with %.0f ps or more at %s, bar %s%%" $share $floor $slow_corner $bar]
+    } else {
+        puts [format "FAIL: %.2f%% of flop data inputs with %.0f ps or more at %s, below the bar of %s%%" $share $floor \
+            $slow_corner $bar]
+        exit 1
+    }
+}

@@ -1,0 +1,1 @@
+source flow2/finish.tcl

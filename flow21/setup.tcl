@@ -1,0 +1,1 @@
+source flow2/setup.tcl
