@@ -507,6 +507,89 @@ falling order of their clock arrival at SS, in steps of 10 ps, so that a hop
 between leaves mostly goes to a flop clocked no later than the one that
 launches it.
 
+Clock tree in release 2.1
+=========================
+
+Release 2.1 builds the tree of release 2.0's netlist again so that no gated
+branch is deeper or earlier than the rest. The tree builder copies each clock
+gate by the leaf clusters of its registers, and each copy drives the
+registers of one cluster directly, in the place of a leaf buffer. A gated
+flop then sits behind the same number of levels as an ungated one, with the
+copy's delay in the place of the leaf buffer's, and the tree is balanced at
+the flops' clock pins with that delay counted. The design below is made by
+``flow21/cts.tcl`` with the settings of ``flow21/settings.tcl``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - choice
+     - reason
+   * - leaf cluster
+     - up to 40 clock pins within 30 um, a ``BUFx12f`` to ``BUFx24`` or a
+       gate copy driving it
+     - a copy drives about 13 flops (1,400 gates and copies for 15,382
+       gated flops), 6 to 10 fF with their wire, which an ``ICGx2`` to
+       ``ICGx4`` drives at 35 to 50 ps at SS; an ``ICGx5`` reaches the 75 ps
+       limit at about 29 fF, less than a 64-pin leaf of about 35 fF
+   * - gate copies
+     - the tree builder's, hung on the leaf nets, each sized by its load;
+       a gate left above a tree of its own is copied down to its registers
+     - a copy keeps its gate's enable and test enable, so each register
+       is clocked exactly as before
+   * - register clock pins on the placement estimate
+     - at most 50 ps at SS
+     - the routed wire adds up to 15 ps, and the tree is sized again on the
+       global routes
+   * - every tree pin on the global routes
+     - at most 60 ps at SS
+     - the limit is 75 ps; a driver over 60 ps moves up a size
+   * - skew target
+     - 25 ps in the tree builder
+     - sign-off holds the flops within 33.9 ps of their mean arrival
+
+A gate whose registers the tree builder leaves behind one or two levels of
+buffers of its own sits that much early on the tree, so its test enable and
+enable must be set up before the other gates'. Such a gate gives its buffers
+up: its registers are grouped by the buffers that drove them, and the gate
+and a copy of it for each further group drive the groups directly, each
+placed at its registers, hung on the tree net within 40 um whose arrival at
+SS is a copy's delay before the flops' mean (31.5 ps, the median of the tree
+builder's copies), and sized by its registers (``ICGx2`` for up to 8,
+``ICGx3`` for 16, ``ICGx4`` for 24 and ``ICGx5`` above). The bank write gates
+and the macro clock pins hang as in release 2.0, and ``axi_clk`` is balanced
+to ``clk`` by buffers at its root.
+
+The drivers of the tree are sized twice. After the tree builder, a driver of a
+register clock pin over 50 ps on the placement estimate moves up a size. On
+the global routes, whose clock wires go round the macros where the estimate
+goes straight, every driver of a tree pin over 60 ps moves up a size, and the
+nets that this touches are routed again before the next round. The repair
+that follows keeps every tree buffer, gate and clock net as built.
+
+The gates' test enables and the gates in front of the macro enables take
+``scan_en`` from buffer trees of their own, which start at three branch
+drivers beside the west pin: ``scan_en_branch_1`` (``BUFx24``) for the gates,
+``scan_en_branch_2`` (``BUFx24``) for the macro enables and the bank write
+gates, and ``scan_en_branch_0`` (``INVx8``) for the loads that take
+``scan_en`` inverted. The macros have a branch of their own because their
+enables and write gates are set up against the macros' clock, which a write
+gate meets about 90 ps before the flops' mean. Each tree is split by place
+from its loads up, leaves of 16 loads on a ``BUFx12f`` and 12 branches on a
+``BUFx24`` above them, and a buffer whose loads see more than 45 ps on the
+estimate moves up a size. The trees are built at placement, before the
+placer's repair, which would otherwise join them to the scan flops' tree, and
+again after the tree builder for the gate copies. The clock-tree stage's
+repair sizes them for the gates' arrival, and from then on their cells and
+nets, the branch drivers and the port's net are kept as built (dont_touch)
+through routing and the ECO stage, which routes no ``scan_en`` net again.
+
+Setup is repaired with a 15 ps margin after the tree and on the global routes,
+because the ECO stage keeps both ``scan_en`` trees as they are. The ECO stage
+repairs setup at SS to 12 ps, the goal of 10 ps and the 2 ps by which the
+flow's timer read release 2.0's layout better than sign-off did, and hold
+once, as in release 2.0.
+
 Resets
 ======
 

@@ -168,10 +168,10 @@ endif
 
 ifeq ($(RELEASE)$(ECO_LAYOUT),)
 # Power and area by group from a sign-off run's per-instance power and its final layout, as reStructuredText for
-# the release 2.0 record: release 2.0's by default, release 1.2's with POWER_RELEASE=1.2. The bad case drops one
-# cell from the table, which the script must refuse.
+# the release records: release 2.0's by default, release 1.2's or 2.1's with POWER_RELEASE=1.2 or 2.1. The bad
+# case drops one cell from the table, which the script must refuse.
 POWER_RELEASE ?= 2.0
-POWER_NAME := $(if $(filter 1.2,$(POWER_RELEASE)),$(TOP)_eco_1_2,$(TOP)_2_0)
+POWER_NAME := $(if $(filter 1.2,$(POWER_RELEASE)),$(TOP)_eco_1_2,$(TOP)_$(subst .,_,$(POWER_RELEASE)))
 POWER_BUILD := build/$(POWER_NAME)
 POWER_SIGNOFF := build/signoff/$(POWER_NAME)
 POWER_TABLE := $(POWER_BUILD)/reports/power_table.rst

@@ -194,7 +194,10 @@ puts "clock tree: $added buffers at the root of axi_clk, [format %.1f $gap] ps l
 
 # gates that the tree builder left above a tree of their own, copied down to their registers
 source flow21/gate_copies.tcl
-lassign [copy_gates_to_leaves [expr {[mean_clock_arrival clk slow] - $gate_copy_delay}] $gate_copy_reach] lifted copies
+set target [expr {[mean_clock_arrival clk slow] - $gate_copy_delay}]
+lassign [copy_gates_to_leaves $target $gate_copy_reach] lifted copies
+estimate_parasitics -placement
+set hung [hang_early_gates $target $gate_copy_reach $gate_early_step]
 
 # tree buffers that the gates left without loads
 set idle 0
@@ -213,7 +216,7 @@ while {$dead} {
 }
 estimate_parasitics -placement
 puts "clock tree: $lifted gates with tree buffers below them copied down to their registers, $copies copies added,\
-    $idle idle tree buffers removed"
+    $hung early gates and copies hung lower, $idle idle tree buffers removed"
 
 # clock arrival at SS of the gates and of the flops behind them, gated and not, against the flops' mean
 proc gate_arrivals {corner} {

@@ -10,6 +10,7 @@ set_dont_use $repair_dont_use
 unset_dont_use $hold_cells
 keep_clock_tree
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set hold_margin $eco_hold_margin
 source tools/layout_options.tcl
 
@@ -32,7 +33,7 @@ puts [format "eco: before, setup %.1f ps at SS, hold %.1f ps at FF and %.1f ps a
 report_stage 7_eco_before
 
 # The nets of scan_en, both buffer trees from the port, and every cell on them but the scan flops stay as they
-# are, so that the round routes none of them again. A flop keeps its place unless repair resizes it.
+# are, so that the round routes none of them again. The flops keep their places, since repair may not size them.
 set scan_en_nets {}
 set queue [list [[$block findBTerm scan_en] getNet]]
 while {[llength $queue]} {
@@ -49,6 +50,9 @@ while {[llength $queue]} {
     $net setDoNotTouch 1
 }
 puts "eco: [dict size $scan_en_nets] nets of scan_en and the cells on them kept as they are"
+
+# the flops keep their size, so that none on a scan_en leaf moves
+set_dont_use [get_lib_cells */SDF*]
 
 # A round only where the routed layout misses: slew, load and timing are repaired on the extracted
 # parasitics, then only the nets whose cells changed, moved or are new lose their wires and are routed again.
@@ -69,6 +73,30 @@ if {$setup < $eco_setup_margin || min($hold_fast, $hold_slow) < 0 || $electrical
     } else {
         repair_timing -setup -setup_margin $eco_setup_margin
     }
+    # A delay cell on a long wire can break the slew limit, and the repair of that can take back some of the
+    # hold that the path needed, so hold is repaired once more after it
+    repair_design -slew_margin $eco_slew_margin -cap_margin $eco_slew_margin
+    repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+
+    # A delay cell whose loads see more than eco_hold_slew on the estimate, such as one in front of a macro's
+    # write-mask pins, gets a buffer behind it to drive them, since routing took one to 370 ps against the
+    # 320 ps limit. The buffer only adds delay to a path that needed more for hold.
+    set eco_hold_slew 250
+    set eco_hold_driver BUFx4_ASAP7_75t_L
+    set_max_transition $eco_hold_slew [current_design]
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set driven 0
+    foreach line [split $text \n] {
+        if {![regexp {^(\S+)/Y\s.*\(VIOLATED\)} $line -> name]} continue
+        set inst [$block findInst $name]
+        if {$inst eq "NULL" || ![string match HB* [[$inst getMaster] getName]]} continue
+        lassign [$inst getLocation] x y
+        insert_buffer -buffer_cell $eco_hold_driver -net [get_nets -of_objects [get_pins $name/Y]] -buffer_name hold_drive \
+            -net_name hold_drive -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+        incr driven
+    }
+    set_max_transition 320 [current_design]
+    puts "eco: $driven delay cells over $eco_hold_slew ps given a buffer to drive their loads"
     set locked {}
     foreach inst [$block getInsts] {
         set name [$inst getName]

@@ -26,16 +26,10 @@ proc middle_of {terms} {
     list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
 }
 
-proc copy_gates_to_leaves {target reach} {
+# nets of the register tree, with no gate above, each with its place and arrival at SS
+proc tree_net_arrivals {} {
     set block [ord::get_db_block]
-    set dbu [$block getDbUnitsPerMicron]
-    set gates {}
     set leaves {}
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        if {[string match ICG* [$master getName]]} { lappend gates $inst }
-    }
-    # nets of the register tree, with no gate above, each with its place and arrival at SS
     foreach inst [$block getInsts] {
         if {![string match clkbuf* [$inst getName]] || [string match clkbuf_write* [$inst getName]]} continue
         set output [[$inst findITerm Y] getNet]
@@ -56,6 +50,19 @@ proc copy_gates_to_leaves {target reach} {
         if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} continue
         lappend leaves $output [list {*}[middle_of [list [$inst findITerm Y]]] [expr {($early + $late) / 2}]]
     }
+    return $leaves
+}
+
+proc copy_gates_to_leaves {target reach} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set gates {}
+    set leaves {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[string match ICG* [$master getName]]} { lappend gates $inst }
+    }
+    set leaves [tree_net_arrivals]
     set lifted 0
     set copies 0
     foreach gate $gates {
@@ -107,21 +114,7 @@ proc copy_gates_to_leaves {target reach} {
             $copy setDoNotTouch 0
             $copy swapMaster [[ord::get_db] findMaster $master]
             set place [middle_of $terms]
-            set best {}
-            foreach {leaf where} $leaves {
-                lassign $where x y arrival
-                set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
-                if {$distance > $reach * $dbu} continue
-                set score [list [expr {abs($arrival - $target)}] $distance $leaf]
-                if {![llength $best] || [lindex $score 0] < [lindex $best 0] - 2.0 ||
-                        ([lindex $score 0] < [lindex $best 0] + 2.0 && $distance < [lindex $best 1])} { set best $score }
-            }
-            if {![llength $best]} {
-                set best [lindex [lsort -real -index 1 [lmap {leaf where} $leaves {
-                    list 0 [expr {abs([lindex $where 0] - [lindex $place 0]) + abs([lindex $where 1] - [lindex $place 1])}] $leaf
-                }]] 0]
-            }
-            reconnect [$copy findITerm CLK] [lindex $best 2]
+            reconnect [$copy findITerm CLK] [best_tree_net $leaves $place $target [expr {$reach * $dbu}]]
             $copy setLocation [lindex $place 0] [lindex $place 1]
             $copy setPlacementStatus PLACED
             set first 0
@@ -137,4 +130,51 @@ proc copy_gates_to_leaves {target reach} {
         incr lifted
     }
     list $lifted $copies
+}
+
+# the tree net within reach of a place whose arrival is nearest the target, the nearer of two within 2 ps
+proc best_tree_net {leaves place target reach} {
+    set best {}
+    foreach {leaf where} $leaves {
+        lassign $where x y arrival
+        set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+        if {$distance > $reach} continue
+        set score [list [expr {abs($arrival - $target)}] $distance $leaf]
+        if {![llength $best] || [lindex $score 0] < [lindex $best 0] - 2.0 ||
+                ([lindex $score 0] < [lindex $best 0] + 2.0 && $distance < [lindex $best 1])} { set best $score }
+    }
+    if {![llength $best]} {
+        set best [lindex [lsort -real -index 1 [lmap {leaf where} $leaves {
+            list 0 [expr {abs([lindex $where 0] - [lindex $place 0]) + abs([lindex $where 1] - [lindex $place 1])}] $leaf
+        }]] 0]
+    }
+    lindex $best 2
+}
+
+# A gate or copy that drives its registers directly but hangs more than the step before the target moves to
+# the tree net within reach whose arrival is nearest the target, so that its registers come near the mean
+proc hang_early_gates {target reach step} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set leaves [tree_net_arrivals]
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set output [[$inst findITerm GCLK] getNet]
+        if {$output eq "NULL"} continue
+        set loads [lmap term [$output getITerms] { if {[$term isOutputSignal]} continue; set term }]
+        set direct 1
+        foreach term $loads {
+            if {![string match SDF* [[[$term getInst] getMaster] getName]]} { set direct 0 }
+        }
+        if {!$direct || ![llength $loads]} continue
+        with_output_to_variable text { report_arrival -scene slow -digits 3 [get_pins [$inst getName]/CLK] }
+        if {![regexp {\(clk \^\) r (-?[\d.]+):(-?[\d.]+)} $text -> early late]} continue
+        if {($early + $late) / 2 >= $target - $step} continue
+        set net [best_tree_net $leaves [middle_of $loads] $target [expr {$reach * $dbu}]]
+        if {$net eq [[$inst findITerm CLK] getNet]} continue
+        reconnect [$inst findITerm CLK] $net
+        incr moved
+    }
+    return $moved
 }

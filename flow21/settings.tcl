@@ -12,6 +12,8 @@ set clock_leaf_sinks 40
 # register tree's net a copy's delay before the flops' mean (the builder's copies: 31.5 ps at SS, the median)
 set gate_copy_delay 31.5
 set gate_copy_reach 40
+# and a gate or copy that hangs more than this before that point is hung lower
+set gate_early_step 20
 
 # scan_en tree of the clock gates' test enables and the macros' enables, built at placement and again for the
 # gate copies at the clock tree, sized there by repair and kept as built from then on

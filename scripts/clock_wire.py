@@ -81,6 +81,13 @@ def main():
     if not rows:
         sys.exit("FAIL: no clock tree nets found")
     rows.sort(reverse=True)
+    kinds = {}
+    for cell, (master, _, _) in routed_components.items():
+        if master.startswith("ICG") or cell.startswith("clkbuf"):
+            key = ("gate" if master.startswith("ICG") else "buffer", master)
+            kinds[key] = kinds.get(key, 0) + 1
+    print("clock tree cells by kind and size: " + ", ".join(f"{count} {kind} {master}" for (kind, master), count
+                                                           in sorted(kinds.items())))
     print(f"clock tree nets: {len(rows)}, routed {sum(r[4] for r in rows):.0f} um against an estimate of "
           f"{sum(r[3] for r in rows):.0f} um")
     print(f"{'net':40s} {'loads':>5s} {'estimate':>9s} {'routed':>8s} {'over':>7s}")
