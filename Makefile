@@ -220,7 +220,7 @@ CHECK := build/check
 # and layout are locked and signed off
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
 CHECK_STEPS := check-function-2-1 gating-checks gating-checks-bad bench-eco bench-eco-1-2 $(addprefix r21-step-,gds \
-    check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad equiv check-scan \
+    check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad check-equiv check-scan \
     check-scan-bad check-xprop check-xprop-bad clock-report clock-report-bad check-insertion-bad check-hold-buffers \
     check-hold-buffers-bad check-spares check-spares-bad check-test-enable check-test-enable-bad check-scan-gates-closed \
     check-scan-gates-closed-bad slack-share-bar slack-share-bad)
@@ -297,11 +297,13 @@ clock-report: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; \
 	$(call own_pending,clock_report); exit $$status
 
+CLOCK_BAD_CASE := tests/cases/clock_slew_bad.tcl
+CLOCK_BAD_CLOCK := axi_clk
 clock-report-bad: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	@mkdir -p $(BUILD)/logs
-	@if env REPORT_INPUT=$< CLOCK_CASE=tests/cases/clock_slew_bad.tcl $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report_bad.log); \
+	@if env REPORT_INPUT=$< CLOCK_CASE=$(CLOCK_BAD_CASE) $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report_bad.log); \
 	then echo "the report passed a weakened clock tree"; exit 1; \
-	elif grep '^FAIL: [a-z]* [A-Z]* axi_clk: .* slew limit' $(BUILD)/logs/clock_report_bad.log; then echo "the report failed on the bad case, as it must"; \
+	elif grep '^FAIL: [a-z]* [A-Z]* $(CLOCK_BAD_CLOCK): .* slew limit' $(BUILD)/logs/clock_report_bad.log; then echo "the report failed on the bad case, as it must"; \
 	else echo "the report stopped without a verdict"; exit 1; fi
 
 # The whole sign-off of the final layout in both modes and at every corner, then the project's own checks on

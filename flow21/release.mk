@@ -66,6 +66,18 @@ HANDOFF_SETTINGS += $(FLOW2_READ) scripts/pin_places.py eco/rtl_2_0.patch $(wild
 endif
 
 ifeq ($(RELEASE),2.1)
+# the clock report's bad case: the clk tree buffer with the most clock pins cut to the smallest size, since
+# release 2.1's axi_clk root drives too little for release 2.0's case to break the limit
+CLOCK_BAD_CASE := tests/cases/clock_slew_bad_2_1.tcl
+CLOCK_BAD_CLOCK := clk
+
+# the proof of the routed netlist against the RTL, open while signoff/pending lists it
+.PHONY: check-equiv
+check-equiv:
+	@status=0; $(MAKE) --no-print-directory equiv || status=1; $(call own_pending,equiv); exit $$status
+endif
+
+ifeq ($(RELEASE),2.1)
 # the layout picture and the placed cells by unit of release 2.1, for its record
 .PHONY: record-pictures
 record-pictures: $(BUILD)/$(TOP).png $(BUILD)/final.def scripts/unit_picture.py

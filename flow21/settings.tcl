@@ -29,9 +29,10 @@ set scan_en_gate_slew 45
 set tree_setup_margin 15
 
 # setup is repaired in the ECO to the goal of release 2.1 and the gap measured between the flow's timer and
-# sign-off's on the same extraction (release 2.0: 1.9 ps)
+# sign-off's on the same extraction: 1.9 ps in release 2.0, 4.7 ps in release 2.1's run r21c (+13.5 against
+# +8.8 ps, the worst path a memory-channel input)
 set setup_goal 10
-set timer_gap 2
+set timer_gap 5
 set eco_setup_margin [expr {$setup_goal + $timer_gap}]
 # hold is repaired to 10 ps, so that the flow's 6 ps are left once the new buffers are routed; in the first
 # whole run of release 2.1 a repair to 6 ps ended at 2.8 ps on the routed layout
