@@ -239,3 +239,51 @@ and the test or run that covers it. Bench runs are named by their plusargs.
      - ``make r2-step-slack-share`` in release 2.0's record run (84.5%, 15,187
        of 17,983, against release 1.2's 83.8%); the specification, Spare
        cells
+   * - S1
+     - A gate copy cannot drive a whole 64-pin leaf within the transition
+       limit, and gated flops land late against the 33.9 ps window.
+     - serious
+     - A copy drives one leaf cluster of up to 40 pins (about 13 flops on
+       average), sized by its load; the tree is balanced at the flops' clock
+       pins with the copies' delay counted.
+     - ``make r21-step-gate-arrivals`` (gated and ungated flops within 10.4
+       and 25.8 ps of the mean at SS, less at TT and FF) and the clock report
+       (62.4 ps at worst at SS), in release 2.1's record run
+   * - S2
+     - The gate proof never reads the copies, and no check covers their test
+       enables.
+     - serious
+     - Sign-off's equivalence check proves the final netlist with the copies;
+       a netlist check traces every gate's test enable to ``scan_en`` through
+       buffers and an even number of inverters, and the scan shift runs once
+       with every functional enable held low.
+     - sign-off equiv (6 of 6) in release 2.1's record run; ``make
+       r21-step-check-test-enable`` (1,410 gates) and its bad case with one
+       copy's test enable tied low; ``make r21-step-check-scan-gates-closed``
+       and its bad case
+   * - S3
+     - A +10 ps setup goal equal to the flow's repair margin is missed by the
+       timers' gap.
+     - serious
+     - The ECO stage repairs to the goal plus the gap measured in release
+       2.1's own run (15 ps, ``eco_setup_margin`` in ``flow21/settings.tcl``).
+     - run r21c (margin 12 ps: sign-off +8.8 ps, goals failed) and the record
+       run r21d (margin 15 ps: sign-off's setup and goals, runs, Release 2.1:
+       clock tree rebuilt, Setup margin)
+   * - S4
+     - The spare field's slack share sits below the specification's figure,
+       and nothing fails on it.
+     - serious
+     - The slack-share step fails below release 2.0's share (84.45%, 15,187 of
+       17,983), with a bad case of slower cells.
+     - ``make r21-step-slack-share-bar`` and ``make r21-step-slack-share-bad``
+       in release 2.1's record run
+   * - S5
+     - A ``scan_en`` tree built after repair brings back the ECO's routing
+       hazard.
+     - serious
+     - The trees are built at placement and again for the copies at the clock
+       tree, kept dont_touch from the clock-tree stage's repair on, and the
+       ECO stage keeps every ``scan_en`` net and the cells on it.
+     - the ECO's list of rerouted nets (``reports/7_eco_rerouted.txt``) and its
+       count of those on ``scan_en`` (0) in release 2.1's record run

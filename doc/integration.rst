@@ -749,3 +749,70 @@ At the sign-off workload release 2.0 draws 144.2 mW against release 1.2's
 165.4 mW (record runs of both), 107.4 mW of it in the macros, whose figure is an estimate.
 The standard cells draw 36.8 mW against 57.9 mW, most of the saving in the
 flip-flops (17.3 against 32.4 mW) and the clock tree (8.6 against 14.9 mW).
+
+Release 2.1
+===========
+
+Release 2.1 is a new layout of release 2.0's netlist, every mask new, with the
+clock tree built again around the clock gates and the gates' test enables on a
+``scan_en`` tree of their own (vlane specification, Clock tree in release
+2.1). The ports, the pins, the pin order and the outline are release 2.0's,
+and sign-off's frozen check holds them against release 2.0's final layout, so
+the cluster's routing to the lane does not change. The RTL, the ID
+(0x564C0204) and the behaviour of every register are release 2.0's, so
+software cannot tell release 2.1 from release 2.0 or 1.2. The layout is built
+in ``build/vlane_2_1``; ``make r21-step-handoff`` gathers its hand-off set
+there, and ``make signoff-2-1`` builds releases 2.0 and 2.1, then release
+2.1's sign-off and the project's own checks, the hand-off set and its check
+among them. Release 2.1's record run ended ``SIGNOFF PASS vlane_2_1``, but its
+release commit and release run are still to be made (README, Release), so
+release 2.0 is the signed-off layout that the cluster takes.
+
+What changes for the cluster
+----------------------------
+
+The clock insertion delays change again at every corner, so the cluster's
+tree must be balanced against release 2.1's views before a cluster with
+release 2.1 lanes is timed. ``axi_clk`` is still balanced to ``clk`` inside the
+lane. The figures are from release 2.1's record run (``make
+r21-step-check-insertion`` on its final layout), from whose layout the timing
+views of the hand-off set are written.
+
+.. list-table:: Mean clock insertion delay at the flops (ps)
+   :header-rows: 1
+
+   * - clock, corner
+     - release 2.0
+     - release 2.1
+   * - ``clk``, SS
+     - 258.1
+     - 263.4
+   * - ``clk``, TT
+     - 196.8
+     - 203.0
+   * - ``clk``, FF
+     - 162.7
+     - 168.9
+   * - ``axi_clk``, SS
+     - 266.1
+     - 264.8
+   * - ``axi_clk``, TT
+     - 197.6
+     - 196.8
+   * - ``axi_clk``, FF
+     - 158.0
+     - 158.0
+
+The timing models, the netlist, the parasitics, the constraints of both modes
+and the GDS are new, and the cluster must take all of them from the release
+2.1 set. The abstract keeps release 2.0's pins in name, direction, use and
+shape (``make r21-step-compare-abstract``).
+
+Power
+-----
+
+At the sign-off workload release 2.1 draws 147.5 mW against release 2.0's
+144.2 mW (record runs of both), 107.4 mW of it in the macros, whose figure is
+an estimate. The standard cells draw 40.1 mW against 36.8 mW: the clock gates
+and their copies 4.4 mW and the tree's buffers 8.1 mW, against 0.7 and 8.6
+mW. Release 2.1's record run made the hand-off set and its check passed.

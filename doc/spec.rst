@@ -528,10 +528,10 @@ the flops' clock pins with that delay counted. The design below is made by
    * - leaf cluster
      - up to 40 clock pins within 30 um, a ``BUFx12f`` to ``BUFx24`` or a
        gate copy driving it
-     - a copy drives about 13 flops (1,400 gates and copies for 15,382
-       gated flops), 6 to 10 fF with their wire, which an ``ICGx2`` to
-       ``ICGx4`` drives at 35 to 50 ps at SS; an ``ICGx5`` reaches the 75 ps
-       limit at about 29 fF, less than a 64-pin leaf of about 35 fF
+     - a copy drives about 11 flops (1,410 gates and copies for 15,382
+       gated flops), 6 to 15 fF with their wire, which an ``ICGx2`` to
+       ``ICGx4`` drives with a 30 to 50 ps edge at SS; an ``ICGx5`` reaches
+       the 75 ps limit at about 29 fF, less than a 64-pin leaf of about 35 fF
    * - gate copies
      - the tree builder's, hung on the leaf nets, each sized by its load;
        a gate left above a tree of its own is copied down to its registers
@@ -586,9 +586,10 @@ through routing and the ECO stage, which routes no ``scan_en`` net again.
 
 Setup is repaired with a 15 ps margin after the tree and on the global routes,
 because the ECO stage keeps both ``scan_en`` trees as they are. The ECO stage
-repairs setup at SS to 12 ps, the goal of 10 ps and the 2 ps by which the
-flow's timer read release 2.0's layout better than sign-off did, and hold
-once, as in release 2.0.
+repairs setup at SS to 15 ps, the goal of 10 ps and the 5 ps by which the
+flow's timer read release 2.1's layout better than sign-off did (4.7 ps), and
+hold once, to 10 ps, so that the flow's 6 ps are left once the new buffers
+are routed.
 
 Resets
 ======

@@ -475,3 +475,53 @@ First full pass, and those of the closure in the record Closure.
      - 81,305
      - 13,608
      - Release 2.0
+   * - release 2.1 tree trials, the tree builder alone on one placement with leaves of 64, 40, 32 and 24 pins, spans of 20 and 50 um, aims of 45 and 60 ps
+     - clock tree (placement estimate)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 2.1: clock tree rebuilt
+   * - release 2.1 r21a, gate copies, gates above trees of their own copied down, scan_en trees of the gates' and macros' own, ECO to 12 ps and hold to 6 ps
+     - GDS
+     - +19.5
+     - 0
+     - +2.8
+     - 0
+     - 0
+     - 81,009
+     - 13,732
+     - Release 2.1: clock tree rebuilt
+   * - release 2.1 r21b, as r21a with early gates hung lower, setup repaired with 15 ps after the tree and on the global routes, hold to 10 ps
+     - GDS
+     - +13.6
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 81,845
+     - 13,808
+     - Release 2.1: clock tree rebuilt
+   * - release 2.1 r21c, as r21b with the flops' sizes kept in the ECO and a buffer behind each slow delay cell (commit 5d29f61)
+     - GDS, whole sign-off (first record run)
+     - +13.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 81,849
+     - 13,809
+     - Release 2.1: clock tree rebuilt
+   * - release 2.1 r21d, as r21c with the ECO's setup margin at 15 ps (commit b33424d, from a clean checkout)
+     - GDS, whole sign-off (record run)
+     - +16.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 81,851
+     - 13,809
+     - Release 2.1: clock tree rebuilt
