@@ -1,6 +1,6 @@
-==============================
+===============================
 Release 2.1: clock tree rebuilt
-==============================
+===============================
 
 Release 2.1 is a new layout of release 2.0's netlist. Its RTL, bench and
 synthesized netlist are release 2.0's, and its ports, pins, pin order and
