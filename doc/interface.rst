@@ -368,7 +368,8 @@ The issue unit's scoreboard keeps three rules:
    cycle of margin.
 #. **Branch rule.** After a BRA, JOIN or VOTE of a warp, the issue unit sends
    no instruction of that warp until ``msk_valid`` has returned that
-   instruction's mask.
+   instruction's mask. The warp's next instruction may be accepted in the
+   cycle in which ``msk_valid`` is high.
 #. **Loads.** The lane holds an instruction in its holding register while a
    load of the same warp to any register that the instruction reads or writes is
    outstanding, and while the load table is full for a new load. The issue unit
@@ -406,6 +407,9 @@ reset every warp has depth 0 and a top mask of all ones.
   depth. If ``imm`` differs from the popped entry's token, the warp's token
   mismatch bit is set; the pop takes place all the same.
 
+DEPTH changes in the cycle in which the mask is returned, by 2 at once for a
+diverging BRA.
+
 A divergent region is therefore run as: BRA, the taken side, JOIN, the else
 side, JOIN. A JOIN returns its mask, so the branch rule also holds the warp's
 next instruction until the new top is in place.
@@ -419,15 +423,17 @@ earliest. Slot k carries the thread that pipe k executes. Unused slots have
 their valid bit low and carry zero. The address of a thread is ra + ``imm``
 (modulo 2^32). Beats leave in the order of their groups on both channels, and a
 store's address and data beats are sent independently, so the data beat may be
-accepted before or after its address beat.
+accepted before or after its address beat. A load's address beat is sent only
+after the data beats of all older stores have been accepted.
 
 The memory unit returns each load beat on ``mem_r`` with the beat's
 ``mem_a_entry``, threads and slot valid bits. It may return beats in any order,
-may split or merge slots between beats, and may hold ``mem_r_valid`` low for any
-time. The lane writes a returned slot to register ``rd`` of the entry's warp
-when the entry is outstanding and that thread of it has not yet been written.
-Every other slot is accepted and dropped. An entry is released when its last
-outstanding thread is written.
+may split or merge slots between beats, and may hold ``mem_r_valid`` low for
+any time. It may return a slot again only before the last slot of the same load
+has been returned. The lane writes a returned slot to register ``rd`` of the
+entry's warp when the entry is outstanding and that thread of it has not yet
+been written. Every other slot is accepted and dropped. An entry is released
+when its last outstanding thread is written.
 
 Load returns use no dispatch slot. The lane writes a beat through the
 register-file write ports in a cycle in which no result writes the same macros.
@@ -469,9 +475,10 @@ Core reset and the memory channels
 ----------------------------------
 
 A core reset abandons every memory transfer in flight. The cluster's reset
-controller must make the memory unit drop, for this lane, every outstanding load
-and every store address or store data beat that has not been paired. After the
-reset the lane accepts and drops a load return whose entry is free.
+controller must make the memory unit drop, for this lane, every outstanding
+load and every store address or store data beat that has not been paired, so
+that no beat of those loads reaches the lane after the reset. After the reset
+the lane accepts and drops a load return whose entry is free.
 
 Control and status registers
 ============================
@@ -548,7 +555,7 @@ in the cycle of a write that clears it stays set.
      - CNT_BEAT
      - RW
      - 0
-     - load-return beats written to the register file
+     - load-return beats that write at least one thread
    * - 0x09C
      - CNT_CYCLE
      - RW
@@ -628,16 +635,22 @@ and R0 the first edge at which it is sampled high again.
    * - item
      - edges
    * - ``iss_ready`` and ``mem_r_ready`` low
-     - from E0 (a handshake completing at E0 is abandoned)
+     - from E0 (an instruction taken at E0 is abandoned, while a load-return
+       beat taken at E0 may still be written)
    * - ``msk_valid``, ``mem_a_valid`` and ``mem_w_valid`` low
      - from E0 + 3
    * - lane state cleared
      - at E0 + 3
+   * - register-file writes of results and load-return beats
+     - may still take place up to E0 + 3 and none after it. The rest of the
+       register file keeps its contents.
    * - ``iss_ready`` and ``mem_r_ready`` high again
      - from R0 + 3, so the first transfer completes at R0 + 4
    * - AXI ready outputs low
      - from the first ``axi_clk`` edge at or after E0 + 1, until the first
        ``axi_clk`` edge at or after R0 + 4
+   * - ``CNT_CYCLE`` held at 0
+     - from E0 + 3, and it counts every ``clk`` edge again from R0 + 3
    * - minimum length
      - 4 ``clk`` cycles
 

@@ -102,11 +102,12 @@ In each cycle the selector looks at the instruction in the holding register
 and decides its next slot, unless one of these holds:
 
 #. a forced empty slot is pending (see Load returns) and the instruction could
-   otherwise decide a slot: an empty slot is decided in its place. When the
-   instruction's own next slot is empty (an empty instruction or BRA's trailing
-   slot), the forced slot serves as that slot;
+   otherwise decide a slot: an empty slot is decided in its place. The forced
+   slot never serves as the instruction's own empty slot, which is decided
+   after it;
 #. the first slot is not decided yet and the load interlock holds: a load of
-   the same warp to a register that the instruction reads or writes is
+   the same warp to a register that the instruction reads or writes by its
+   operation code and fields, also when it has no active thread, is
    outstanding, or the instruction is an LD with active threads and all eight
    load-table entries are in use. JOIN and undefined codes never wait here;
 #. a macro of the next group is busy;
@@ -120,14 +121,15 @@ like any group but leave them free.
 
 The event counters count a cycle in at most one of CNT_HOLD, CNT_BUSY and
 CNT_CREDIT, in that order of precedence. CNT_BUSY counts only after the
-instruction's first slot is decided. CNT_EMPTY counts an instruction's own
-empty slots, BRA's trailing slot and forced slots. Each event reaches its
-counter one cycle after the decision. A counter that holds 0xFFFFFFFF keeps
-that value when its event comes, and a write in the same cycle as an event
-takes precedence over it. In release 1.0 the counters wrap to 0 instead.
-From release 1.2, STATUS bit 25 (SAT) records that a counter has held
-0xFFFFFFFF, so that one read shows whether a profile overran (vlane
-interface, Control and status registers).
+instruction's first slot is decided. A cycle in which an instruction's first
+group waits for a busy macro counts in none of the three. CNT_EMPTY counts an
+instruction's own empty slots, BRA's trailing slot and forced slots. Each event
+reaches its counter one cycle after the decision. A counter that holds
+0xFFFFFFFF keeps that value when its event comes, and a write in the same cycle
+as an event takes precedence over it. In release 1.0 the counters wrap to 0
+instead. From release 1.2, STATUS bit 25 (SAT) records that a counter has held
+0xFFFFFFFF, so that one read shows whether a profile overran (vlane interface,
+Control and status registers).
 
 The memory queue has 16 entries. A memory group takes one credit when it is
 decided. The credit of an entry whose last handshake completes at the end of
@@ -266,23 +268,28 @@ is read one cycle later.
 Load returns
 ============
 
-The load-return buffer holds four beats. ``mem_r_ready`` is high while a beat
-can be taken. The buffer checks each beat's slots against the load table one
-cycle ahead and drops the slots whose entry is free or whose thread was already
-written. It then writes its oldest beat in a cycle in which no result writes one of
-the beat's macros. A beat accepted at the end of
-cycle y is written at the end of cycle y + 3 at the earliest, because two
-register stages carry it from the south edge to the macros. Groups of LD, ST,
-BRA and VOTE and empty slots write no register and never hold a beat back.
+The load-return buffer holds four beats, beats on their way to the macros
+included. Outside a core reset, ``mem_r_ready`` is high in a cycle exactly when
+fewer than four of the beats taken before that cycle are still to be written or
+dropped after it. The buffer checks each beat's slots against the load table
+one cycle ahead and drops the slots whose entry is free or whose thread was
+already written. It then writes its oldest beat in a cycle in which no result
+writes one of the beat's macros. A beat accepted at the end of cycle y is
+written at the end of cycle y + 3 at the earliest, because two register stages
+carry it from the south edge to the macros. Groups of LD, ST, BRA and VOTE and
+empty slots write no register and never hold a beat back.
 
 The oldest beat counts the cycles in which it waits, from the cycle after its
-handshake or after the write of the beat before it, whichever is later. After
-16 such cycles it raises the forced-slot request, and the selector takes the
-request one cycle later: a beat accepted at the end of cycle y into an empty
-buffer and never written forces the empty slot in cycle y + 18 at the earliest.
-The selector decides that empty slot in place of the next slot it would
-decide. The slot writes nothing, so the beat is written when that slot reaches
-its write cycle. Each beat forces at most one slot.
+handshake, or from the cycle in which the beat before it is written, whichever
+is later. After 16 such cycles it raises the forced-slot request, and the
+selector takes the request one cycle later: a beat accepted at the end of cycle
+y into an empty buffer and never written forces the empty slot in cycle y + 18
+at the earliest. A request that the selector cannot take at once stands while
+its beat waits. Whether a forced slot is still decided in the cycle in which
+its beat is written is free. None is decided for it later, and a forced slot
+never counts for the next beat. The selector decides a forced slot in place of
+the next slot it would decide. The slot writes nothing, so the beat is written
+when that slot reaches its write cycle. Each beat forces at most one slot.
 
 Clocks
 ======
