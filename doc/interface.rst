@@ -663,9 +663,9 @@ read data.
 
    * - item
      - edges
-   * - AXI ready outputs low
+   * - AXI ready outputs, ``bvalid`` and ``rvalid`` low
      - from the first ``axi_clk`` edge at which ``axi_rst_n`` is sampled low
-   * - AXI front end cleared, ``bvalid`` and ``rvalid`` low
+   * - AXI front end cleared
      - at the next ``axi_clk`` edge
    * - AXI ready outputs high again
      - from the ``axi_clk`` edge after the first at which ``axi_rst_n`` is
