@@ -6,8 +6,10 @@ SUMS := $(BUILD)/sums
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 FUNC_SDC := constraints/func.sdc
 DESIGN_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
-# release 2.0 builds with its own flow scripts (FLOW=flow2); the earlier releases keep flow/
+# release 2.0 builds with its own flow scripts (FLOW=flow2), releases 2.1 and 2.2 with flow21/; the earlier
+# releases keep flow/
 FLOW ?= flow
+FLOW21_RELEASES := 2.1 2.2
 FLOW_COMMON := $(FLOW)/settings.tcl $(FLOW)/setup.tcl tools/tools.mk
 
 include tools/tools.mk
@@ -215,15 +217,16 @@ proofs:
 
 # continuous integration, in order, to the first failure
 CHECK := build/check
-# release 2.1's function checks and the extra bench's runs on its RTL (flow21/checks.mk), the benches of releases
-# 1.1 and 1.2 (eco/eco_1_2.mk), and release 2.1's layout with its checks (flow21/release.mk); release 1.0's RTL
-# and layout are locked and signed off
+# release 2.2's function checks and the extra bench's runs on its RTL (flow22/release.mk) with the bad case on
+# release 2.0's, release 2.1's layout with release 2.2's ECO on it, the constraints and taps of release 2.1's
+# placement, which release 2.2 keeps, and release 2.2's checks (flow21/release.mk); the benches and layouts of
+# the earlier releases are signed off and run outside this list
 CHECK_FUNCTION := lock,design,bench,coverage,mutants
-CHECK_STEPS := check-function-2-1 gating-checks gating-checks-bad bench-eco bench-eco-1-2 $(addprefix r21-step-,gds \
-    check-flow check-flow-bad check-floorplan check-floorplan-bad check-early check-vt check-vt-bad check-equiv check-scan \
-    check-scan-bad check-xprop check-xprop-bad clock-report clock-report-bad check-insertion-bad check-hold-buffers \
-    check-hold-buffers-bad check-spares check-spares-bad check-test-enable check-test-enable-bad check-scan-gates-closed \
-    check-scan-gates-closed-bad slack-share-bar slack-share-bad)
+CHECK_STEPS := check-function-2-2 gating-checks-2-2 gating-checks-bad r22-layout r21-step-check-early \
+    $(addprefix r22-step-,check-flow check-flow-bad check-floorplan check-floorplan-bad check-vt check-vt-bad \
+    check-equiv check-equiv-bad check-scan check-scan-bad check-xprop check-xprop-bad clock-report clock-report-bad \
+    check-insertion-bad check-hold-buffers check-hold-buffers-bad check-spares check-spares-bad check-test-enable \
+    check-test-enable-bad check-scan-gates-closed check-scan-gates-closed-bad slack-share-bar slack-share-bad)
 
 # $(call run_steps,name,steps,stop): make each step, to the first failure when stop is 1
 define run_steps
@@ -283,11 +286,15 @@ stage-slack: $(BUILD)/$(REPORT_STAGE).odb
 	if grep -q '^setup slack at' $(BUILD)/logs/stage_slack.log; then sed -n '/^setup slack at/,$$p' $(BUILD)/logs/stage_slack.log; \
 	else tail -n 5 $(BUILD)/logs/stage_slack.log; fi; exit $$status
 
-# A check that fails while signoff/pending lists it (key own:$(SIGNOFF_NAME):NAME) is open: it prints its
-# failure and the pending row, and does not stop the steps after it.
+# A check that fails while signoff/pending lists it (key own:$(SIGNOFF_NAME):NAME) is open only when its failure
+# is the outcome that the row records: the log holds FAIL lines and every one of them matches the pattern. It then
+# prints its failure and the pending row, and does not stop the steps after it. Any other failure stands.
+# $(call own_pending,name,log,pattern of the recorded FAIL lines)
 define own_pending
 if [ $$status -ne 0 ] && grep -q '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; then \
-    echo "OPEN: $(1) is on the pending list:"; grep '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; status=0; fi
+    if grep -q '^FAIL' $(2) && ! grep '^FAIL' $(2) | grep -qvE '$(3)'; then \
+        echo "OPEN: $(1) is on the pending list:"; grep '^own:$(SIGNOFF_NAME):$(1) ' signoff/pending; status=0; \
+    else echo "FAIL: $(1) is on the pending list, but not with this failure"; fi; fi
 endef
 
 clock-report: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
@@ -295,7 +302,8 @@ clock-report: $(BUILD)/$(REPORT_STAGE).odb $(BUILD)/final.spef
 	@env REPORT_INPUT=$< $(call lay_out,scripts/clock_report.tcl,$(BUILD)/logs/clock_report.log); status=$$?; \
 	if grep -q '^clock insertion delay' $(BUILD)/logs/clock_report.log; then sed -n '/^clock insertion delay/,$$p' $(BUILD)/logs/clock_report.log; \
 	else tail -n 5 $(BUILD)/logs/clock_report.log; fi; \
-	$(call own_pending,clock_report); exit $$status
+	$(call own_pending,clock_report,$(BUILD)/logs/clock_report.log,^FAIL: [a-z]+ [A-Z]+ [a-z_]+: [0-9]+ tree pins over the [0-9.]+ ps slew limit); \
+	exit $$status
 
 CLOCK_BAD_CASE := tests/cases/clock_slew_bad.tcl
 CLOCK_BAD_CLOCK := axi_clk
@@ -340,3 +348,5 @@ include flow2/release.mk
 include flow2/gating.mk
 # release 2.1: release 2.0's netlist, its clock gates copied into the clock tree
 include flow21/release.mk
+# release 2.2: release 2.0's RTL with two repairs, on release 2.1's flow
+include flow22/release.mk

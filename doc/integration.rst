@@ -764,9 +764,9 @@ software cannot tell release 2.1 from release 2.0 or 1.2. The layout is built
 in ``build/vlane_2_1``; ``make r21-step-handoff`` gathers its hand-off set
 there, and ``make signoff-2-1`` builds releases 2.0 and 2.1, then release
 2.1's sign-off and the project's own checks, the hand-off set and its check
-among them. Release 2.1's record run ended ``SIGNOFF PASS vlane_2_1``, but its
-release commit and release run are still to be made (README, Release), so
-release 2.0 is the signed-off layout that the cluster takes.
+among them. Release 2.1's record run ended ``SIGNOFF PASS vlane_2_1``. No
+release commit or release run of it was made, and release 2.2, an ECO on its
+layout, takes its place (Release 2.2).
 
 What changes for the cluster
 ----------------------------
@@ -816,3 +816,37 @@ At the sign-off workload release 2.1 draws 147.5 mW against release 2.0's
 an estimate. The standard cells draw 40.1 mW against 36.8 mW: the clock gates
 and their copies 4.4 mW and the tree's buffers 8.1 mW, against 0.7 and 8.6
 mW. Release 2.1's record run made the hand-off set and its check passed.
+
+Release 2.2
+===========
+
+Release 2.2 repairs two faults of the lane's behaviour that every earlier
+release carries, as a functional ECO on release 2.1's final layout: a
+load-return beat written in or just before the cycle of its forced slot's
+decision left the next beat without a forced slot, so that beat waited for
+the dispatch stream to end, and ``s_axi_bvalid`` and ``s_axi_rvalid`` stayed
+high for one ``axi_clk`` cycle into an AXI reset. Both now behave as the
+vlane interface and specification state (Memory channels, AXI reset; Load
+returns). The cluster should take release 2.2.
+
+The ECO adds four cells to release 2.1's layout and routes nine nets again;
+no cell of release 2.1 moves, changes size or is removed, and sign-off's
+frozen check holds the ports, pins, pin order, outline, placement and clock
+tree against release 2.1's final layout. The ID stays 0x564C0204, so
+software cannot tell release 2.2 from release 2.1 by the ID; only the two
+repaired behaviours differ. The layout is built in ``build/vlane_2_2``;
+``make r22-step-handoff`` gathers its hand-off set there, and ``make
+signoff-2-2`` builds release 2.1's layout, the ECO, then release 2.2's
+sign-off and the project's own checks, the hand-off set and its check among
+them.
+
+What changes for the cluster
+----------------------------
+
+The clock tree is release 2.1's, so the insertion delays of both clocks are
+those of the Release 2.1 table, and a cluster tree balanced for release 2.1
+holds for release 2.2. The timing models, the netlist, the parasitics, the
+constraints of both modes and the GDS are new and must be taken from the
+release 2.2 set, since the ECO's cells change the arcs from ``axi_rst_n`` to
+the response valids. The abstract keeps release 2.1's pins in name,
+direction, use and shape (``make r22-step-compare-abstract``).

@@ -53,7 +53,7 @@ signoff-2-1:
 	@$(R21_MAKE) signoff
 endif
 
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter $(FLOW21_RELEASES),$(RELEASE)),)
 # the stages that flow21/ hands to release 2.0's scripts read these too
 FLOW2_READ := $(wildcard flow2/*.tcl) flow/settings.tcl flow/eco_settings.tcl flow/eco_spares.tcl
 $(addprefix $(SUMS)/,2_floorplan.sum 3_pdn.sum 4_scan.sum 5_place.sum 6_cts.sum 7_route.sum 7_eco.sum 8_final.sum \
@@ -62,28 +62,53 @@ $(SUMS)/6_cts.sum: flow21/clock_sizes.tcl tools/clock_tree.tcl
 $(SUMS)/7_route.sum: flow21/clock_sizes.tcl tools/layout_options.tcl
 $(SUMS)/7_eco.sum: tools/layout_options.tcl
 HANDOFF_SETTINGS += $(FLOW2_READ) scripts/pin_places.py eco/rtl_2_0.patch $(wildcard flow21/*.tcl flow21/*.mk) \
-    tools/clock_tree.tcl tools/layout_options.tcl signoff/$(TOP)_2_1.toml
+    tools/clock_tree.tcl tools/layout_options.tcl signoff/$(SIGNOFF_NAME).toml
 endif
 
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter $(FLOW21_RELEASES),$(RELEASE)),)
 # the clock report's bad case: the clk tree buffer with the most clock pins cut to the smallest size, since
 # release 2.1's axi_clk root drives too little for release 2.0's case to break the limit
 CLOCK_BAD_CASE := tests/cases/clock_slew_bad_2_1.tcl
 CLOCK_BAD_CLOCK := clk
 
-# the proof of the routed netlist against the RTL, open while signoff/pending lists it
+# The proof of the routed netlist against the RTL. The pending list can hold only the checker's end with no
+# answer (exit 2 with its verdict line); any other end fails, as does a stop before the checker.
 .PHONY: check-equiv
 check-equiv:
-	@status=0; $(MAKE) --no-print-directory equiv || status=1; $(call own_pending,equiv); exit $$status
+	@rm -f $(EQUIV)/status.txt $(EQUIV)/verdict.txt $(EQUIV)/outcome.log; mkdir -p $(EQUIV); \
+	status=0; $(MAKE) --no-print-directory equiv || status=1; \
+	if [ $$status -ne 0 ]; then \
+	    if [ -s $(EQUIV)/status.txt ] && [ -s $(EQUIV)/verdict.txt ]; then \
+	        echo "FAIL: the equivalence checker ended $$(cat $(EQUIV)/verdict.txt) (exit $$(cat $(EQUIV)/status.txt))"; \
+	    elif [ -s $(EQUIV)/status.txt ]; then \
+	        echo "FAIL: the equivalence checker ended with no verdict line (exit $$(cat $(EQUIV)/status.txt))"; \
+	    else echo "FAIL: the proof stopped before the equivalence checker ended"; fi > $(EQUIV)/outcome.log; \
+	    cat $(EQUIV)/outcome.log; fi; \
+	$(call own_pending,equiv,$(EQUIV)/outcome.log,^FAIL: the equivalence checker ended $(EQUIV_NO_ANSWER) \(exit 2\)$$); exit $$status
+
+# The same step on the routed netlist with the buffer of one output port made an inverter, in a folder of its
+# own: the checker must find the fault, and the step must fail while the pending list holds the proof's row.
+EQUIV_BAD := $(BUILD)/equiv_bad
+.PHONY: check-equiv-bad
+check-equiv-bad: $(BUILD)/8_final.v
+	@mkdir -p $(EQUIV_BAD)
+	@python3 tests/cases/equiv_inverted_port.py $< $(EQUIV_BAD)/netlist.v s_axi_rvalid
+	@if $(MAKE) --no-print-directory check-equiv EQUIV=$(EQUIV_BAD)/proof EQUIV_NETLIST=$(EQUIV_BAD)/netlist.v \
+	    > $(EQUIV_BAD)/check.log 2>&1; \
+	then tail -n 5 $(EQUIV_BAD)/check.log; echo "the proof step passed a netlist with an inverted output"; exit 1; \
+	elif grep -q '^FAIL: the equivalence checker ended $(EQUIV_FAULT) ' $(EQUIV_BAD)/check.log; \
+	then grep '^FAIL' $(EQUIV_BAD)/check.log; echo "the proof step failed on the bad case, as it must"; \
+	else tail -n 5 $(EQUIV_BAD)/check.log; echo "the proof step stopped without a verdict"; exit 1; fi
 endif
 
-ifeq ($(RELEASE),2.1)
-# the layout picture and the placed cells by unit of release 2.1, for its record
+ifneq ($(filter $(FLOW21_RELEASES),$(RELEASE)),)
+# the layout picture and the placed cells by unit of the release, for its record
+RECORD_NAME = $(TOP)_$(subst .,_,$(RELEASE))
 .PHONY: record-pictures
 record-pictures: $(BUILD)/$(TOP).png $(BUILD)/final.def scripts/unit_picture.py
 	convert $< -resize 800x -colors 64 +profile '*' -define png:exclude-chunk=date,time \
-	    -set comment 'made by scripts/picture.tcl (make r21-step-record-pictures)' runs/$(TOP)_2_1.png
-	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --out runs/$(TOP)_2_1_units.png
+	    -set comment 'made by scripts/picture.tcl (make r$(subst .,,$(RELEASE))-step-record-pictures)' runs/$(RECORD_NAME).png
+	python3 scripts/unit_picture.py --def $(BUILD)/final.def --lef-dir $(PLATFORM_DIR)/lef --out runs/$(RECORD_NAME)_units.png
 endif
 
 ifeq ($(RELEASE)$(ECO_LAYOUT),)
@@ -96,7 +121,7 @@ check-function-2-1: r21-src
 	$(call judge_signoff,function_2_1)
 endif
 
-ifneq ($(filter 2.0 2.1,$(RELEASE)),)
+ifneq ($(filter 2.0 $(FLOW21_RELEASES),$(RELEASE)),)
 # scan_en's arrival at the clock gates' test enables and the macros' enables
 .PHONY: scan-en-arrival
 scan-en-arrival: $(BUILD)/8_final.odb $(BUILD)/final.spef
@@ -124,7 +149,7 @@ endif
 include flow21/checks.mk
 include flow21/test_enable.mk
 
-ifeq ($(RELEASE),2.1)
+ifneq ($(filter $(FLOW21_RELEASES),$(RELEASE)),)
 SIGNOFF_OWN += gate-arrivals slack-share-bar slack-share-bad leakage check-test-enable check-test-enable-bad \
     check-scan-gates-closed check-scan-gates-closed-bad
 endif

@@ -1,0 +1,1 @@
+source flow21/setup.tcl
