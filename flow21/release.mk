@@ -79,12 +79,13 @@ check-equiv:
 	status=0; $(MAKE) --no-print-directory equiv || status=1; \
 	if [ $$status -ne 0 ]; then \
 	    if [ -s $(EQUIV)/status.txt ] && [ -s $(EQUIV)/verdict.txt ]; then \
-	        echo "FAIL: the equivalence checker ended $$(cat $(EQUIV)/verdict.txt) (exit $$(cat $(EQUIV)/status.txt))"; \
+	        echo "FAIL: the equivalence checker ended with exit $$(cat $(EQUIV)/status.txt): $$(cat $(EQUIV)/verdict.txt)"; \
 	    elif [ -s $(EQUIV)/status.txt ]; then \
-	        echo "FAIL: the equivalence checker ended with no verdict line (exit $$(cat $(EQUIV)/status.txt))"; \
+	        echo "FAIL: the equivalence checker ended with exit $$(cat $(EQUIV)/status.txt) and no verdict line"; \
 	    else echo "FAIL: the proof stopped before the equivalence checker ended"; fi > $(EQUIV)/outcome.log; \
 	    cat $(EQUIV)/outcome.log; fi; \
-	$(call own_pending,equiv,$(EQUIV)/outcome.log,^FAIL: the equivalence checker ended $(EQUIV_NO_ANSWER) \(exit 2\)$$); exit $$status
+	$(call own_pending,equiv,$(EQUIV)/outcome.log,^FAIL: the equivalence checker ended with exit 2: $(EQUIV_NO_ANSWER)([[:space:]]|$$)); \
+	exit $$status
 
 # The same step on the routed netlist with the buffer of one output port made an inverter, in a folder of its
 # own: the checker must find the fault, and the step must fail while the pending list holds the proof's row.
@@ -96,7 +97,7 @@ check-equiv-bad: $(BUILD)/8_final.v
 	@if $(MAKE) --no-print-directory check-equiv EQUIV=$(EQUIV_BAD)/proof EQUIV_NETLIST=$(EQUIV_BAD)/netlist.v \
 	    > $(EQUIV_BAD)/check.log 2>&1; \
 	then tail -n 5 $(EQUIV_BAD)/check.log; echo "the proof step passed a netlist with an inverted output"; exit 1; \
-	elif grep -q '^FAIL: the equivalence checker ended $(EQUIV_FAULT) ' $(EQUIV_BAD)/check.log; \
+	elif grep -qE '^FAIL: the equivalence checker ended with exit [0-9]+: $(EQUIV_FAULT)([[:space:]]|$$)' $(EQUIV_BAD)/check.log; \
 	then grep '^FAIL' $(EQUIV_BAD)/check.log; echo "the proof step failed on the bad case, as it must"; \
 	else tail -n 5 $(EQUIV_BAD)/check.log; echo "the proof step stopped without a verdict"; exit 1; fi
 endif
