@@ -850,3 +850,8 @@ constraints of both modes and the GDS are new and must be taken from the
 release 2.2 set, since the ECO's cells change the arcs from ``axi_rst_n`` to
 the response valids. The abstract keeps release 2.1's pins in name,
 direction, use and shape (``make r22-step-compare-abstract``).
+
+Release 2.2's record run ended ``SIGNOFF PASS vlane_2_2`` and made the
+hand-off set, and its check passed. At the sign-off workload it draws 147.5
+mW, as release 2.1 does, 107.4 mW of it in the macros, whose figure is an
+estimate.

@@ -525,3 +525,83 @@ First full pass, and those of the closure in the record Closure.
      - 81,851
      - 13,809
      - Release 2.1: clock tree rebuilt
+   * - release 2.2 r22a, release 2.2's RTL laid out anew with release 2.1's flow
+     - GDS; sign-off ``--only slack,electrical``
+     - −3.6
+     - −6.8
+     - +4.7
+     - 0
+     - 0
+     - 81,127
+     - 13,704
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 r22b, as r22a with a BUFx24 at the ``scan_en`` pin
+     - global route (stopped in detailed route)
+     - −29.3
+     - −405.2
+     - −57.2
+     - 0
+     -
+     - 80,247
+     - 13,785
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 r22d, as r22a with the kept ``scan_en`` branches left out of the repair on the global routes
+     - global route (stopped)
+     - −80.6
+     - −1,121.5
+     - −0.1
+     - 0
+     -
+     -
+     -
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 r22e, as r22a with the flops' ``scan_en`` leaves as BUFx12f
+     - detailed route (stopped in the ECO stage)
+     - −0.8
+     - −4.1
+     - −5.4
+     - 0
+     -
+     - 80,231
+     - 13,770
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 r22f, as r22a with gates hung lower from 10 ps early
+     - global route, equal to r22a (stopped)
+     - −35.3
+     - −163.6
+     - −44.4
+     - 0
+     -
+     -
+     -
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 ECO 1, three cells on release 2.1's final layout
+     - GDS
+     - +16.2
+     - 0
+     - −6.4
+     - 0
+     - 0
+     - 81,854
+     - 13,809
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 ECO 2, as ECO 1 with a delay cell on ``axi_rst_n`` (commit ad4295d)
+     - GDS; sign-off ``--only slack,electrical,frozen,equiv,placement,routing``
+     - +16.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 81,855
+     - 13,809
+     - Release 2.2: two repairs as an ECO
+   * - release 2.2 record run, ECO 2 from a clean checkout of commit ad4295d (``make signoff-2-2 SIGNOFF_ARGS=--record``)
+     - GDS, whole sign-off (record run)
+     - +16.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 81,855
+     - 13,809
+     - Release 2.2: two repairs as an ECO

@@ -56,6 +56,25 @@ vlane_2_1,synth_cells,70986
 vlane_2_1,timed_endpoints,99781
 vlane_2_1,wire_length_um,719708
 vlane_2_1,writeback_latency_spread,0
+vlane_2_2,bench_full_issue_cycles,8
+vlane_2_2,bench_load_issue_cycles,8
+vlane_2_2,bench_mixed_issue_cycles,8
+vlane_2_2,bench_store_issue_cycles,8
+vlane_2_2,bench_writeback_latency_max,10
+vlane_2_2,bench_writeback_latency_min,10
+vlane_2_2,cell_area_um2,13809.2
+vlane_2_2,core_area_um2,28119.7
+vlane_2_2,die_area_um2,28868.9
+vlane_2_2,excepted_endpoints,0
+vlane_2_2,exceptions,1
+vlane_2_2,hold_slack_ns,0.009574
+vlane_2_2,period_ns,0.678
+vlane_2_2,power_mw,147.549
+vlane_2_2,setup_slack_ns,0.014293
+vlane_2_2,synth_cells,70633
+vlane_2_2,timed_endpoints,99781
+vlane_2_2,wire_length_um,719716
+vlane_2_2,writeback_latency_spread,0
 vlane_eco,bench_full_issue_cycles,8
 vlane_eco,bench_load_issue_cycles,8
 vlane_eco,bench_mixed_issue_cycles,8
