@@ -197,6 +197,22 @@ The wire length is 719,716 um, the IR drop 1.20% and the SLVT share 4.9%.
 The insertion check fails against the 210 ps aim and stays open on the
 pending list with release 2.1's figure, since the ECO keeps the tree.
 
+Release run
+===========
+
+The release run is ``make signoff-2-2 THREADS=8`` from a clean checkout of
+commit 3ef0057, whose README names release 2.2, into an empty build folder,
+without ``--record``, so that sign-off's record check compares the layout
+with the record run's rows of ``runs/signoff.csv``. It took 3,883 s, rebuilt
+the same final DEFs (release 2.1 32cf235c9e0aebe2, release 2.2
+a6889effbd3c999f), and left the checkout unchanged.
+
+::
+
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS vlane_2_2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    signoff: 34 passed, 0 failed
+
 What failed or was not checked
 ==============================
 

@@ -605,3 +605,13 @@ First full pass, and those of the closure in the record Closure.
      - 81,855
      - 13,809
      - Release 2.2: two repairs as an ECO
+   * - release 2.2 release run, from a clean checkout of the release commit 3ef0057 (``make signoff-2-2``)
+     - GDS, whole sign-off (release run)
+     - +16.2
+     - 0
+     - +8.9
+     - 0
+     - 0
+     - 81,855
+     - 13,809
+     - Release 2.2: two repairs as an ECO
