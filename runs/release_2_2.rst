@@ -237,11 +237,12 @@ What failed or was not checked
 - The repairs ran on the P = 4 configuration only; a parameter override for P
   = 2 is outside sign-off's bench, and the new check's scenario is written for
   four pipes.
-- ``.ci/run`` was not run as a whole here. Its new steps were run one by one:
-  the function checks (``signoff run --only lock,design,bench,coverage,
-  mutants``, 5 passed), ``gating-checks-2-2`` (passed, 166 s),
-  ``r22-step-check-equiv`` (open, as above) and ``r22-step-check-equiv-bad``
-  (passed, about five minutes), and the record run's own steps.
+- ``.ci/run`` ran once from a clean checkout of commit 6534e5b with an empty
+  environment: ``check: 30 passed, 0 failed`` in 3,551 s (59 minutes), of
+  which ``r22-layout`` 930 s, ``r22-step-check-equiv`` 960 s (open, as
+  above), ``check-function-2-2`` 287 s, ``r21-step-check-early`` 271 s,
+  ``r22-step-check-equiv-bad`` 238 s, and the extra bench's runs and bad case
+  185 and 187 s.
 
 Run time
 ========
